@@ -1,0 +1,319 @@
+Jimenor-RCE plan
+================
+
+Jimenor-RCE doubles a 960x540 RGB picture to 1920x1080. Every input pixel becomes a 2x2 block of output pixels, and each of the four is a weighted sum of the input pixels around it. The weights are picked by the class of the 3x3 luma patch around the input pixel, so edges and textures get filters of their own. The block is one hardened level, ``jimenor_rce``, in IHP SG13G2, with twelve ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros (six line stores and six coefficient memories) and no hardened partitions.
+
+The ports, registers and every outcome seen at them are in the Jimenor-RCE interface document. This document gives the arithmetic, the pipeline and the sequencing behind them, then the clocks, resets, floorplan and clock tree.
+
+Data flow
+---------
+
+The scaler hands us one 30-bit pixel per beat. Pixels are paired into 60-bit words and written into the line store that is filling. Five other stores hold the five input lines of the window. For each input line y we run two sweeps, first for output line 2y (vertical phase 0) and then for 2y + 1 (phase 1). A sweep moves the window center along the line, one input pixel per cycle. At each center the classifier computes a class from the 3x3 luma patch, the six coefficient memories are read at address {phase, class}, and the 374-bit word goes to the R, G and B MAC arrays. Each array computes both horizontal phases, so one cycle gives output pixels 2x and 2x + 1 of the output line, and the output port sends them as one beat.
+
+A sweep of a W-pixel line takes W + 4 cycles without stalls, of which W carry output beats. Two sweeps at full width take 1,928 cycles, well inside the 3,704 cycles that two 1080p60 lines allow at 125 MHz, so the input can stall for long periods without starving the output.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+     - Clock
+   * - ``jimenor_rce``
+     - top level, instances only
+     - both
+   * - ``rce_pkg``
+     - ``TAPS``, tap offsets, widths, register offsets
+     -
+   * - ``pix_in``
+     - input register, pixel pairing, pixel and line counters, marker checks, ``in_ready``
+     - pix
+   * - ``line_ctrl``
+     - store allocation, sweep sequencing, map from window rows to stores, sweep tokens
+     - pix
+   * - ``line_bank``
+     - six line-store wrappers, read and write muxing, capture registers at the pins
+     - pix
+   * - ``window``
+     - five row shift registers, luma of entering pixels, tap outputs
+     - pix
+   * - ``classifier``
+     - min and max of nine lumas, threshold, code, inversion, coefficient address
+     - pix
+   * - ``coef_bank``
+     - six coefficient-memory wrappers, pipeline reads and command slots, capture registers
+     - pix
+   * - ``mac_array``
+     - one color, 2 x ``TAPS`` products, exact sum, rounding, clipping; three instances
+     - pix
+   * - ``pix_out``
+     - two-entry output buffer and port register
+     - pix
+   * - ``stall_ctrl``
+     - the stall register
+     - pix
+   * - ``ahb_regs``
+     - AHB-Lite slave, registers, staging word, interrupt
+     - hclk
+   * - ``coef_cdc``
+     - request and acknowledge handshake, pixel-reset status, pixel copy of the configuration
+     - both
+   * - ``sram_512x64``
+     - macro wrapper, ``A_DLY`` tied to 1, BIST inputs tied inactive, enables held off in scan
+     - pix
+   * - ``clock_gate``
+     - wrapper for ``sg13g2_slgcp_1``
+     - pix
+   * - ``sync_2ff``, ``reset_sync``
+     - synchronizer and reset synchronizer
+     - both
+
+Arithmetic
+----------
+
+A pixel is {R[29:20], G[19:10], B[9:0]}, 10 bits each, unsigned. Its luma is (R + 2G + B) >> 2, a 10-bit value.
+
+Class
+~~~~~
+
+Let min and max be the extremes of the nine lumas of the 3x3 patch around the center, and th = min + ((max - min) >> 1). Bit i of the 9-bit code is 1 when luma i >= th. Bit 8 belongs to the top-left pixel and bit 0 to the bottom-right, in raster order (bit 8 - 3(dy + 1) - (dx + 1) for offset (dy, dx)). When bit 8 is 1 the code is inverted, and the class is code[7:0]. A flat patch has th = min, so every bit is 1, the code inverts to 0 and the class is 0.
+
+For example, a patch whose top row is white (luma 1023) and whose other rows are black (0) has th = 511, code 111000000, inverted to 000111111, so its class is 0x3F.
+
+Taps
+~~~~
+
+Taps are listed by offset (dy, dx) from the center, nearest first, and ``TAPS`` keeps the first entries of the list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Taps
+     - Offsets (dy, dx)
+   * - 1 to 5
+     - (0,0), (-1,0), (0,-1), (0,1), (1,0)
+   * - 6 to 9
+     - (-1,-1), (-1,1), (1,-1), (1,1)
+   * - 10 to 13
+     - (0,-2), (0,2), (-2,0), (2,0)
+   * - 14 to 17
+     - (-2,-1), (-2,1), (2,-1), (2,1)
+
+``TAPS`` = 17 gives rows of 3, 3, 5, 3 and 3 taps over five input lines, and ``TAPS`` = 9 is the 3x3 patch over three lines. ``TAPS`` may be set from 9 to 17. It is 17, the planned value, because trial synthesis at 17 stays below the planned cell count (runs/ gives the figures).
+
+Coefficient word
+~~~~~~~~~~~~~~~~
+
+A coefficient is 11-bit two's complement with 9 fractional bits, so it spans -2.0 to +1.998. The 384-bit word at address {phase, class} holds horizontal phase h = 0 taps 1 to 17 in bits 186:0 and h = 1 taps 1 to 17 in bits 373:187, 11 bits each, tap 1 lowest. Tap t of phase h is in bits 187h + 11(t - 1) + 10 down to 187h + 11(t - 1). Bits 383:374 are written 0. At fewer taps the unused fields are still stored, so the memory map does not depend on ``TAPS``. Bits 64k + 63 to 64k of the word are stored in coefficient memory CMk. Five coefficients straddle two memories (for example phase 0 tap 6 in bits 65:55), which is why a word is always written to all six memories at once.
+
+Filter
+~~~~~~
+
+Output pixel h (0 even, 1 odd) of a center is computed for each color separately:
+
+   out = clip((sum over t of c[h][t] x p[t] + 256) >>> 9, 0, 1023)
+
+where p[t] is the color component of the pixel at tap t and c[h][t] is the coefficient. The sum is exact, in 21 + ceil(log2 ``TAPS``) bits signed, which is 26 bits at 17 taps (17 x -1024 x 1023 = -17,808,384 needs 26). Adding 256 and shifting right arithmetically by 9 rounds half up, and the clip saturates below 0 and above 1023. With every coefficient at +1023 on a white field the sum is 17,790,993 and the pixel is 1023; with every coefficient at -1024 it is 0.
+
+Borders
+~~~~~~~
+
+A pixel outside the frame takes the value of the nearest pixel on the border, in rows and in columns, for the taps and for the luma patch alike. The rows of a frame closed early by a restart end at its last complete line, which then stands in for every missing line.
+
+Pipeline
+--------
+
+We count edges from the line-store read. A signal named with the suffix ``_eN`` is the output of a register loaded at edge EN, valid in the cycle after it. Without stalls, the latency from the line-store read (E0) to the output port register (E12) is 12 edges, against the bound of 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Unit
+   * - E0
+     - line store takes the read address
+     - ``line_ctrl`` address register
+   * - E1
+     - capture register at the line-store pins
+     - ``line_bank``
+   * - E2
+     - row select, head of the row shift registers, luma of entering pixels
+     - ``window``
+   * - E3
+     - 3x3 luma patch complete
+     - ``window``
+   * - E4
+     - min and max
+     - ``classifier``
+   * - E5
+     - threshold, compare, code, inversion, coefficient address register
+     - ``classifier``
+   * - E6
+     - coefficient memory takes the address
+     - ``coef_bank``
+   * - E7
+     - capture register at the coefficient-memory pins
+     - ``coef_bank``
+   * - E8
+     - coefficient and pixel tap registers at each MAC array
+     - ``mac_array``
+   * - E9, E10
+     - partial products and compression
+     - ``mac_array``
+   * - E11
+     - final addition, rounding, clipping
+     - ``mac_array``
+   * - E12
+     - output port register
+     - ``pix_out``
+
+Feeds and tokens
+~~~~~~~~~~~~~~~~
+
+A sweep of input line y in a frame of width W issues feeds i = 0 to W + 3, one per cycle. Feed i brings column c(i) = clamp(i - 2, 0, W - 1) of each of the five window rows, and it produces center x = i - 4 when i >= 4. The four leading feeds fill the window with columns 0, 0, 0, 1 for the left border, and the last two repeat column W - 1 for the right border. A store word holds two pixels, so the stores are read on feed 0 and then on every feed that brings a new even column (feeds 4, 6, 8 and so on), every second cycle, and the capture register keeps the word between reads.
+
+Each feed carries a token through the pipeline. ``line_ctrl`` keeps its copies in step with the datapath and hands each unit its part at the stage where it is used: the map from window rows to stores and the half-word select at E1, the vertical phase at E4, and the valid bit and the output markers at E10. The window's row shift registers move on every advancing edge, also between sweeps, because the leading feeds of the next sweep wash out the columns of the last one. The window reads its luma patch from the newest columns and the MAC arrays read their taps six positions later, so the coefficient fetch (E5 to E7) is absorbed by five rows of 30-bit registers rather than by every tap.
+
+Line stores
+-----------
+
+Each line store holds one input line of up to 960 pixels in 480 of its 512 words. Word x holds pixels 2x (bits 29:0) and 2x + 1 (bits 59:30), and bits 63:60 are written 0.
+
+Stores are taken in rotation: each new input line goes into the store after the one that took the line before it. A partial line that a restart drops leaves its store to the next frame's line 0. The first pixel of a line waits until its store is free.
+
+Sweep y of a frame may start when line min(y + 2, H - 1) of that frame is complete, or when the frame has ended (complete, or closed early) and so has no more lines to come. Window row r (r = 0 to 4) reads line clamp(y + r - 2, 0, last), where last is H - 1 for a complete frame and the last complete line for a frame closed early. A line stays in use until the last sweep that reads it has issued its last feed: line j is freed after the sweeps of line j + 2, and the last stored line of a frame (with the lines before it that are still held) after the frame's last sweep. Sweeps of the next frame start only after the last sweep of the frame before.
+
+With six stores this never deadlocks. While the last sweep of a frame reads three stores, the next frame has three free stores for its lines 0 to 2, which is what its first sweep needs, and frames as short as four lines work back to back.
+
+Frames in flight
+~~~~~~~~~~~~~~~~
+
+At most two frames are in flight: the one being swept and the one being filled. Each takes W and H at its ``in_sof``. ``pix_in`` passes them to ``line_ctrl`` with the frame start, and ``line_ctrl`` holds them for the frame until its last sweep. The output markers are made by ``line_ctrl`` from that copy and travel with the tokens, so ``pix_out`` needs none. An ``in_sof`` that arrives while a filled frame has not yet started its sweeps waits (``in_ready`` 0), so a restart never overwrites the size of a frame that still has to be swept.
+
+Stall and output buffer
+-----------------------
+
+One register, ``stall_q`` in ``stall_ctrl``, holds the whole sweep pipeline from the line-store read to the output buffer. On an edge where ``stall_q`` is 1 no pipeline register changes and no memory is read for the pipeline. ``stall_q`` drives the enable of every pipeline clock gate and the read enables of all twelve macros.
+
+``stall_q`` is 1 in a cycle when:
+
+* the output buffer holds two beats, or
+* the cycle is the slot of a coefficient write (one cycle) or read (two cycles).
+
+The output buffer has two entries, the port register and one skid register. ``stall_q`` is computed from the buffer's count after the coming edge, so it is 1 exactly in the cycles where the buffer is full, and a beat that was already in flight when ``out_ready`` fell lands in the skid register. Each cycle of ``out_ready`` at 0 during a line therefore costs exactly one cycle. This is the only skid storage in the design. The input side is not stalled, because it writes a store that no sweep reads and has its own ``in_ready``.
+
+Coefficient slots
+~~~~~~~~~~~~~~~~~
+
+A write command takes one slot cycle. In that cycle the six memories get the staging word and address with ``A_MEN`` and ``A_WEN`` at 1 and ``A_REN`` at 0, so ``A_DOUT`` keeps the pipeline's word under the held E7 register.
+
+A read command takes two slot cycles. In the first the memories read the command's address. In the second they read again, from a 9-bit shadow register, the address of the pipeline's last read, while the read-data register captures the command's word. ``A_DOUT`` then holds the pipeline's word again when the pipeline resumes.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``pix_clk``
+     - ``pix_clk``
+     - 8.0 ns
+     - every pixel register and the twelve macros
+   * - ``hclk``
+     - ``hclk``
+     - 10.0 ns
+     - AHB-Lite slave and registers
+
+The clocks are asynchronous. Every signal between them is a 2-flop synchronizer, or data held stable and qualified by one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - command request
+     - hclk to pix
+     - ``sync_2ff``
+   * - command acknowledge
+     - pix to hclk
+     - ``sync_2ff``
+   * - staging word, ``COEF_ADDR``, command code, configuration word
+     - hclk to pix
+     - held while the request is up, qualified by the synchronized request
+   * - read data
+     - pix to hclk
+     - held after the acknowledge, qualified by the synchronized acknowledge
+   * - marker error events
+     - pix to hclk
+     - one toggle per flag, ``sync_2ff``
+   * - pixel-reset status
+     - pix reset to hclk
+     - ``reset_sync`` on ``hclk`` cleared by ``pix_rst_n``, then ``sync_2ff``
+
+The handshake is four-phase: the fabric side raises the request, the pixel side performs the command and raises the acknowledge, the fabric side drops the request, and the pixel side drops the acknowledge. The fabric side is busy until it has seen the acknowledge fall, so a new request never meets an old acknowledge. The pixel side takes a request only after it has seen the request at 0 since its own reset ended, so a request from before a pixel reset is never replayed.
+
+The pixel-reset status is caught asynchronously by a ``reset_sync`` on ``hclk`` whose clear is ``pix_rst_n``, then passed through a further ``sync_2ff``, so that both of its edges reach the request and bus logic synchronously. While the status is 1 the request is dropped and every coefficient-port access gets ERROR. The marker error toggles are reset with the pixel domain, so the fabric side follows the toggles without raising flags while the status is 1.
+
+Resets and modes
+----------------
+
+``pix_rst_n`` and ``hresetn`` are asserted asynchronously and released through a ``reset_sync`` in their own domain. The minimum lengths, and what each reset clears and keeps, are in the interface document.
+
+Registers that drive a macro's enable or address pins take a second version of the pixel reset, ``pix_mem_rst_n``, synchronously. It is the synchronized reset passed through one more ``sync_2ff``, so a pixel reset never moves a coefficient-memory input inside its setup and hold window and the stored coefficients survive it. This is why ``pix_rst_n`` must stay low for four cycles: one to reach the synchronizer, two to cross it, and one for the registers at the pins.
+
+The fabric side takes a transfer in the first cycle after ``hresetn`` rises, because AHB-Lite allows it. The address-phase registers are cleared straight from ``hresetn``, whose release is synchronous to ``hclk``, and ``ahb_hreadyout`` stays 0 in the data phase until the synchronized reset ends.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 40 ns, ``scan_en`` and ``test_mode`` are 1, every clock gate is open, the macros' enables are held off and both resets act straight from their ports.
+
+Floorplan
+---------
+
+The outline is about 2,880 x 1,800 um (1.6:1), set from the synthesized area at 62% starting utilization and within the 7 mm2 that the chip floorplan holds. Data flows from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - Contents
+   * - line-store column
+     - 20 to 805
+     - LS0 to LS5 in three mirrored pairs
+   * - window
+     - 805 to 1,015
+     - ``window``, ``classifier``
+   * - coefficient column
+     - 1,015 to 1,800
+     - CM0 to CM5 in three mirrored pairs, ``stall_ctrl`` in the middle channel
+   * - south band
+     - 20 to 1,800, below the columns
+     - ``pix_in`` and ``line_ctrl`` under the line stores, ``ahb_regs`` and ``coef_cdc`` under the coefficient memories, the west end of the B array
+   * - MAC arrays
+     - 1,800 to 2,860
+     - R in the north third, G in the middle, B in the south, ``pix_out`` at the east edge
+
+A macro is 784.48 um wide and 191.34 um tall. In each pair the lower macro is mirrored (MX) so that its pins face up, and the upper one is unmirrored with its pins facing down, into a shared channel of about 80 um that holds the capture registers and the input drivers. Pairs stand about 20 um apart, so a column is 6 x 191.34 + 3 x 80 + 2 x 20 = 1,428 um tall. Both columns stand flush against the north edge of the core, and their spare height forms one south band of about 330 um that holds the control units and the west end of the B array. The MAC region must start at or below 55% density, because the clock tree, scan and repair add 15 to 20 points and the product trees are wire-heavy.
+
+The pixel input pins sit on the west edge beside the south band, the pixel output pins on the east edge, and the AHB-Lite, scan, clock and reset pins on the south edge, AHB-Lite under the coefficient column and ``pix_clk`` near the center. The pixel taps (510 bits) cross the coefficient column on Metal5 over the macros.
+
+The macros block Metal1 to Metal4. Signals route on Metal2 to Metal5, and TopMetal1 carries the vertical power straps and the block's supply pins. TopMetal2 belongs to the chip grid and is not used. Metal5 straps cross the macros' Metal4 supply pins in a macro grid, and ``VDD!`` and ``VDDARRAY!`` both go to VDD. The static IR drop on each rail must stay within 3%.
+
+Clock tree and scan
+-------------------
+
+``pix_clk`` reaches every register and macro clock pin within 3.0 ns at the slow corner, with 0.6 ns of skew over all of them, because the scaler and the timing controller register our ports off the same tree. Pipeline registers sit behind ``clock_gate`` instances of 16 to 64 flops each. The IHP fanout limit of 8 binds clock nets too, and the tree builder can leave a net of ten sinks or fewer without a tree, so no gated net is that small and every gated net is checked for a tree after clock tree synthesis.
+
+There are 16 scan chains, 15 in the pixel domain and one in the fabric domain, stitched by location and never ending on a synchronizer's first stage. Scan flops replace plain ones after the floorplan.
+
+Verification
+------------
+
+The reference model (model/) computes the output frames of a sequence of input frames and coefficient tables at frame level, bit-exact, with the same 26-bit sum. The self-checking testbench (tb/) drives the ports only, compares every output beat with the model, and uses small programmed frames for most runs. The workload run is a 960x20 frame with a coefficient write (of the same value) every 64 cycles and ``out_ready`` at 1. It prints ``FIGURE sweep_cycles N``, the largest number of cycles from the first to the last beat of one output line, inclusive, less the cycles with ``out_ready`` at 0 and less one cycle for each coefficient write that landed in the line. The goal is 960.
