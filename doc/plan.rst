@@ -140,10 +140,10 @@ We count edges from the line-store read. A signal named with the suffix ``_eN`` 
      - capture register at the line-store pins
      - ``line_bank``
    * - E2
-     - row select, head of the row shift registers, luma of entering pixels
+     - row select, head of the row shift registers
      - ``window``
    * - E3
-     - 3x3 luma patch complete
+     - luma of the newest columns, 3x3 luma patch complete
      - ``window``
    * - E4
      - min and max
@@ -160,11 +160,14 @@ We count edges from the line-store read. A signal named with the suffix ``_eN`` 
    * - E8
      - coefficient and pixel tap registers at each MAC array
      - ``mac_array``
-   * - E9, E10
-     - partial products and compression
+   * - E9
+     - exact sums of groups of three products
+     - ``mac_array``
+   * - E10
+     - sum of the groups with the rounding constant
      - ``mac_array``
    * - E11
-     - final addition, rounding, clipping
+     - clipping
      - ``mac_array``
    * - E12
      - output port register
