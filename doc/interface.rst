@@ -107,7 +107,7 @@ Pixel input
 
 A beat is transferred on a rising edge of ``pix_clk`` where ``in_valid`` and ``in_ready`` are both 1. The block never drops or repeats a transferred beat except where this section says that it is dropped. The source may raise and lower ``in_valid`` freely.
 
-The block counts pixels and lines itself, against the width W and height H that it takes with each frame. A beat with ``in_sof`` = 1 starts a frame and takes the ``CTRL.ENABLE``, ``WIDTH`` and ``HEIGHT`` values that the pixel domain holds at that moment. The next W x H - 1 beats are the rest of the frame in raster order. The frame is complete after its last pixel, and the block waits for the next ``in_sof``.
+The block counts pixels and lines itself, against the width W and height H that it takes with each frame. A beat with ``in_sof`` = 1 starts a frame and takes the ``CTRL.ENABLE``, ``WIDTH`` and ``HEIGHT`` values that the pixel domain holds in the cycle in which the beat is transferred. If ENABLE is 0 in that set, the beat waits and takes the values that come with ENABLE = 1. The next W x H - 1 beats are the rest of the frame in raster order. The frame is complete after its last pixel, and the block waits for the next ``in_sof``.
 
 ``in_ready`` is 1 whenever the block can take a beat. It is 0:
 
@@ -115,7 +115,7 @@ The block counts pixels and lines itself, against the width W and height H that 
 * while an ``in_sof`` beat waits, either for ``CTRL.ENABLE`` = 1 or until the frame before it has started its first sweep,
 * while the first beat of a line waits for a free line store.
 
-A beat that must wait can be taken first and held inside the block, so ``in_ready`` falls after the transfer of that beat. Note that the block may take a beat at full rate, one per cycle.
+A beat that must wait is taken first and held inside the block, so ``in_ready`` falls after the transfer of that beat. ``in_ready`` is also 0 for one cycle after every ``in_sof`` beat, and for one cycle after the first beat of a line that directly follows the last beat of the line before. Otherwise the block takes a beat in every cycle, so a full-rate source sends a line of W pixels in W + 1 cycles.
 
 Markers and errors:
 
