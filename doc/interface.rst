@@ -142,10 +142,10 @@ These transfers get a two-cycle ERROR response (``ahb_hresp`` = 1 with ``ahb_hre
 * a size other than a word, or an address not aligned to a word,
 * an address that no register decodes,
 * a write to a read-only register (``ID``, ``COEF_RDATAn``),
-* a write of an illegal value to ``WIDTH``, ``HEIGHT`` or ``COEF_CMD``,
-* any access to the coefficient port (``COEF_ADDR``, ``COEF_CMD``, ``COEF_WDATAn``, ``COEF_RDATAn``) while ``STATUS.PIX_RESET`` is 1.
+* a write of an illegal value to ``WIDTH``, ``HEIGHT`` or ``COEF_CMD`` (bits 1:0 other than 1 or 2),
+* any access to the coefficient port (``COEF_ADDR``, ``COEF_CMD``, ``COEF_WDATAn``, ``COEF_RDATAn``) while ``STATUS.PIX_RESET`` is 1, also one that is waiting on BUSY.
 
-Other transfers get OKAY, with zero wait states except where the next section says otherwise.
+An illegal write gets its ERROR at once, also while BUSY is 1. Other transfers get OKAY. A write to ``WIDTH``, ``HEIGHT`` or ``COEF_CMD`` always takes one wait state, because its value arrives late in the data phase and must be checked before the response. Every other transfer has zero wait states except where the next sections say otherwise.
 
 Registers
 ---------
@@ -213,12 +213,12 @@ Unused bits read 0 and ignore writes. Word bits 383 to 374 (``COEF_WDATA11`` and
 
 ``irq`` is 1 while any bit of STATUS[3:0] and the same bit of IRQ_EN are both 1. It follows a change of either register one ``hclk`` cycle later.
 
-STATUS.BUSY is 1 from the cycle after a command or a configuration transfer starts until it has completed on both sides. STATUS.PIX_RESET is 1 while the pixel domain is in reset as seen from ``hclk``. It rises within four ``hclk`` cycles of ``pix_rst_n`` falling, however short the pulse, and falls within six ``hclk`` cycles of ``pix_rst_n`` rising.
+STATUS.BUSY is 1 from the cycle after a command or a configuration transfer starts until it has completed on both sides. STATUS.PIX_RESET is 1 while the pixel domain is in reset as seen from ``hclk``. It rises within three ``hclk`` cycles of ``pix_rst_n`` falling, however short the pulse, and falls within six ``hclk`` cycles of ``pix_rst_n`` rising.
 
 Frame configuration
 ~~~~~~~~~~~~~~~~~~~
 
-``CTRL``, ``WIDTH`` and ``HEIGHT`` are written in the fabric domain and sent to the pixel domain together, as one word, by a request and acknowledge handshake. A transfer starts after every write to one of them, after ``hresetn`` ends, and after STATUS.PIX_RESET falls. A write to one of them while STATUS.BUSY is 1 waits (``ahb_hreadyout`` = 0) until BUSY falls. Reads never wait.
+``CTRL``, ``WIDTH`` and ``HEIGHT`` are written in the fabric domain and sent to the pixel domain together, as one word, by a request and acknowledge handshake. A transfer starts after every write to one of them, after ``hresetn`` ends, and after STATUS.PIX_RESET falls. A write to one of them while STATUS.BUSY is 1 waits (``ahb_hreadyout`` = 0) until BUSY falls. Reads of them never wait.
 
 An ``in_sof`` beat taken at least 200 ns after the data phase of such a write ends uses the new values, and one taken before it ends uses the old ones. One taken in between uses either the old set or the new set, never a mix. While STATUS.PIX_RESET is 1 the writes complete at once and the transfer waits for the pixel reset to end.
 
@@ -227,7 +227,7 @@ Coefficient port
 
 Software writes the 384-bit word into ``COEF_WDATA0`` to ``COEF_WDATA11``, the address into ``COEF_ADDR``, and 1 into ``COEF_CMD``. The command writes the whole word into all six coefficient memories at that address on one ``pix_clk`` edge, so the word changes at once. A read command (2 into ``COEF_CMD``) reads the word at ``COEF_ADDR`` into ``COEF_RDATA0`` to ``COEF_RDATA11``.
 
-The write to ``COEF_CMD`` completes at once and sets STATUS.BUSY. Every access to the coefficient port while BUSY is 1 waits until BUSY falls, so the staging word, the address and the read data never change under a command in flight. A command takes about 10 ``hclk`` cycles. The wait is bounded because a command never waits on the pixel pipeline.
+The write to ``COEF_CMD`` completes after its one wait state and sets STATUS.BUSY. Every access to the coefficient port while BUSY is 1, reads of ``COEF_CMD`` included, waits until BUSY falls, so the staging word, the address and the read data never change under a command in flight. A command takes about 10 ``hclk`` cycles. The wait is bounded because a command never waits on the pixel pipeline.
 
 A write command stalls the pixel pipeline for one ``pix_clk`` cycle and a read command for two. With ``out_ready`` at 1, each write command therefore delays the output by exactly one cycle and each read command by two.
 
@@ -276,6 +276,6 @@ Resets
 
 Both resets are asserted asynchronously. While ``pix_rst_n`` is 0, ``in_ready`` and ``out_valid`` are 0, and they stay 0 until two ``pix_clk`` edges after it rises. Then the block waits for an ``in_sof`` and for the configuration transfer that follows the pixel reset. A pixel reset in the middle of an output frame cuts that frame short.
 
-``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite requires. A transfer may start in the first cycle after the release: its address phase is taken, and its data phase is extended with wait states until the slave's internal reset has ended, two ``hclk`` cycles later. A fabric reset alone sets ENABLE to 0 through the transfer that follows it, so the pixel side finishes the frame in flight and takes no new frame until software sets ENABLE again.
+``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite requires. A transfer may start in the first cycle after the release: its address phase is taken, and its data phase is extended with one wait state (two for the writes that are checked) until the slave's internal reset has ended. A fabric reset alone sets ENABLE to 0 through the transfer that follows it, so the pixel side finishes the frame in flight and takes no new frame until software sets ENABLE again.
 
 In test mode (``test_mode`` = 1) both resets bypass their synchronizers and act straight from the ports.
