@@ -1,0 +1,14 @@
+# Command lines of the team's synthesis and layout tools
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+LAYOUT_THREADS ?= 8
+
+# netlist, report folder, constraints, sources
+synthesize = $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1
+
+# stage script, log
+layout = $(LAYPNR) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit $(1) > $(2) 2>&1
+
+layout_version = $(LAYPNR) -version
+synthesis_version = $(GATESYN) --version
