@@ -1,0 +1,156 @@
+# Placement with scan chains
+
+source flow/setup.tcl
+read_db $results/pdn.odb
+read_sdc $func_sdc
+design_settings
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Scan flops
+# Every flop becomes its scan twin now, so that placement sees their size
+# and the scan enable net. The twin has two more pins, which the database
+# refuses to swap, so each flop is rebuilt under its own name.
+set scan_en [[$block findBTerm scan_en] getNet]
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![dict exists $scan_twins [$master getName]]} continue
+  set name [$inst getName]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { lappend pins [[$iterm getMTerm] getName] [$iterm getNet] }
+  }
+  odb::dbInst_destroy $inst
+  set twin [odb::dbInst_create $block [$db findMaster [dict get $scan_twins [$master getName]]] $name]
+  foreach {pin net} $pins { [$twin findITerm $pin] connect $net }
+  [$twin findITerm SCE] connect $scan_en
+  lappend scan_flops $twin
+}
+puts "scan flops: [llength $scan_flops]"
+
+# First placement, for the chains
+# Cells spread to half of the free rows at most, which keeps the MAC region
+# below the 55% it may start at and leaves room for the clock tree, scan and
+# repair.
+global_placement -skip_io -density 0.50
+
+# Scan chains
+# Chain 15 takes the fabric flops and chains 0 to 14 share the pixel flops.
+# The pixel flops are cut into 15 stripes of equal count from west to east.
+# Each chain climbs the west half of its stripe and comes back down the east
+# half, so that both its ends lie near the south edge. A chain never ends on
+# the first flop of a synchronizer (meta in the synchronizer wrappers),
+# whose output may be metastable.
+set fabric_names {}
+foreach cell [all_registers -clock [get_clocks hclk] -cells] {
+  dict set fabric_names [[sta::sta_to_db_inst $cell] getName] 1
+}
+set pixel_flops {}
+set fabric_flops {}
+foreach inst $scan_flops {
+  set box [$inst getBBox]
+  set entry [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+  if {[dict exists $fabric_names [$inst getName]]} {
+    lappend fabric_flops $entry
+  } else {
+    lappend pixel_flops $entry
+  }
+}
+
+set chains {}
+set pixel_flops [lsort -integer -index 0 $pixel_flops]
+set count [llength $pixel_flops]
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend chains [lrange $pixel_flops [expr {$chain * $count / 15}] [expr {($chain + 1) * $count / 15 - 1}]]
+}
+lappend chains [lsort -integer -index 0 $fabric_flops]
+
+set bin [expr {round(20.0 * $dbu)}]
+set chain 0
+foreach stripe $chains {
+  set half [expr {[llength $stripe] / 2}]
+  set west [lrange $stripe 0 [expr {$half - 1}]]
+  set east [lrange $stripe $half end]
+  set order {}
+  foreach {part up} [list $west 1 $east 0] {
+    set rows {}
+    foreach entry $part {
+      dict lappend rows [expr {[lindex $entry 1] / $bin}] $entry
+    }
+    set keys [lsort -integer [dict keys $rows]]
+    if {!$up} { set keys [lreverse $keys] }
+    set forward 1
+    foreach key $keys {
+      set row [lsort -integer -index 0 [dict get $rows $key]]
+      if {!$forward} { set row [lreverse $row] }
+      foreach entry $row { lappend order [lindex $entry 2] }
+      set forward [expr {!$forward}]
+    }
+  }
+  if {[string match *meta* [[lindex $order end] getName]]} {
+    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+  }
+
+  set source [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$source getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $source connect $previous
+  }
+  foreach inst $order {
+    [$inst findITerm SCD] connect $previous
+    set q [$inst findITerm Q]
+    set previous [$q getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+      $q connect $previous
+    }
+  }
+
+  # The scan output leaves its tie cell for the last flop of the chain.
+  set sink [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$sink getNet]
+  $sink disconnect
+  $sink connect $previous
+  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+    set tie [[lindex [$tied getITerms] 0] getInst]
+    if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tied
+    }
+  }
+  puts "scan chain $chain: [llength $order] flops"
+  incr chain
+}
+
+# pins near their logic, then the full placement
+source flow/pins.tcl
+global_placement -timing_driven -routability_driven -density 0.50
+
+# repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# reports
+estimate_parasitics -placement
+report_design_area
+puts [format "slow corner setup: worst slack %.3f ns, total negative slack %.3f ns" \
+  [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
+puts [format "fast corner hold: worst slack %.3f ns" [worst_slack -min -corner fast]]
+report_checks -path_delay max -group_path_count 20 -format end > $reports/place_setup_ends.txt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew input_pins} > $reports/place_setup_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+
+write_db $results/place.odb
+write_def $results/place.def
