@@ -2,14 +2,14 @@
 # The reset ports are traced through the clear arcs of every register, so a
 # path from a reset port to a macro input pin means that a pixel reset can
 # move that pin between clock edges.
-# env: NETLIST, the synthesized or final netlist
+# env: CHECK_NETLIST, the synthesized or final netlist
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macro RM_IHPSG13_1P_512x64_c2_bm_bist
 
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-read_verilog $::env(NETLIST)
+read_verilog $::env(CHECK_NETLIST)
 link_design jimenor_rce
 set sta_preset_clear_arcs_enabled 1
 

@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 
-read_verilog $::env(NETLIST)
+read_verilog $::env(SYNTH_NETLIST)
 link_design jimenor_rce
 read_sdc $func_sdc
 
