@@ -58,6 +58,7 @@ check_floorplan: $(FLOW_DIR)/place.odb
 
 # own checks on netlists
 include tests/checks.mk
+-include tools/equiv.mk
 
 CHECK_NETLIST ?= $(SYNTH_NETLIST)
 check-macro-reset: $(CHECK_NETLIST)
