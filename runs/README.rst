@@ -1,0 +1,38 @@
+Runs
+====
+
+Each run that decided something has a record beside this file. Figures are at the slow corner (1.08 V, 125 C) in ``func`` for setup and at the fast corner (1.32 V, -40 C) for hold, with 5% derates and the specification's uncertainty, unless the record says otherwise. Slacks before the clock tree use ideal clocks and estimated wires, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Std-cell area (um2)
+   * - `r01 <r01_taps.rst>`_ TAPS 9, 13, 17
+     - ``32d04e0``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 39,257 / 54,433 / 68,525
+     - 
+   * - `r02 <r02_placement.rst>`_
+     - ``32d04e0``
+     - placement
+     - +0.149
+     - 0
+     - -0.267
+     - not run
+     - not run
+     - 76,275
+     - 900,830
