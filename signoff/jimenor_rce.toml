@@ -75,3 +75,43 @@ name = "irq"
 modes = ["shift"]
 output_ns = [0.0, 5.0]
 load_ff = 30
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats SEQ like NONSEQ and BUSY like IDLE, so only htrans[1] is read"
+
+# Crossings between pix_clk and hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_coef_cdc.request", "u_coef_cdc.ack", "u_pix_in.err_toggle"]
+reason = "command request and acknowledge of the four-phase handshake, and one toggle per marker error flag"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n"]
+to = ["u_pix_rst_sync.meta", "u_pix_rst_sync.held", "u_coef_cdc.u_pix_status.meta", "u_coef_cdc.u_pix_status.held"]
+reason = "the pixel reset is released through its own synchronizer, and caught on hclk by the pixel-reset status, which a further sync_2ff follows"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_h_rst_sync.meta", "u_h_rst_sync.held"]
+reason = "the fabric reset is released through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.reg_width", "u_ahb_regs.reg_height", "u_ahb_regs.reg_enable", "u_coef_cdc.code", "u_ahb_regs.g_word[*].stage_q", "u_ahb_regs.coef_addr"]
+reason = "configuration word, command code, staging word and address are held while the request is up, and the pixel side uses them only after the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["u_coef_bank.g_mem[*].g_bank[*].read_q"]
+to = ["ahb_hrdata"]
+reason = "read data is loaded before the acknowledge rises and held until the next read command; a COEF_RDATA read waits while BUSY is 1, so the data is stable several hclk cycles before it is driven"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_regs.*"]
+reason = "AHB-Lite releases hresetn synchronously to hclk; it clears the address-phase registers straight from the port, so that a transfer in the first cycle after the release is taken, and its delay to them is bounded by the constraints"
