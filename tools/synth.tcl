@@ -31,7 +31,8 @@ read_sdc -read_dir /opt/signoff $sdc
 # A clock gate whose enable is tied on would be removed otherwise.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $reports/stages
 
 report_results > $reports/synth_results.txt
 report_cell_usage -flat > $reports/synth_cells.txt
