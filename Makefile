@@ -6,6 +6,8 @@ FLOW_DIR ?= build/flow
 # the RTL as design.json lists it, the package first
 RTL_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 FUNC_SDC := constraints/$(TOP)_func.sdc
+SHIFT_SDC := constraints/$(TOP)_shift.sdc
+HANDOFF_DIR ?= build/handoff
 
 include tools/tools.mk
 
@@ -13,14 +15,21 @@ export RESULTS_DIR := $(FLOW_DIR)
 export REPORTS_DIR := $(FLOW_DIR)/reports
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 export FUNC_SDC
+export SHIFT_SDC
+# options of the layout tool's own that the layout scripts ask for
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
-.PHONY: synth floorplan pdn place check_floorplan FORCE
+.PHONY: synth floorplan pdn place cts route eco finish handoff check_floorplan check_clock check_route FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/place.odb
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
+finish: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 
 # A stage runs again only when the content of its inputs changes. Its key
 # holds a hash of them and is rewritten only then, so make sees a newer file
@@ -50,11 +59,75 @@ endef
 $(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST) $(FUNC_SDC) flow/pins.tcl))
 $(eval $(call layout_stage,pdn,$(FLOW_DIR)/floorplan.odb))
 $(eval $(call layout_stage,place,$(FLOW_DIR)/pdn.odb $(FUNC_SDC) flow/pins.tcl))
+$(eval $(call layout_stage,cts,$(FLOW_DIR)/place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/report.tcl $(LAYOUT_HOOKS)))
+$(eval $(call layout_stage,route,$(FLOW_DIR)/cts.odb $(FUNC_SDC) $(SHIFT_SDC) flow/report.tcl $(LAYOUT_HOOKS)))
+$(eval $(call layout_stage,eco,$(FLOW_DIR)/route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/report.tcl))
+
+# Fill and the final database, DEF and KLayout technology
+$(FLOW_DIR)/finish.key: $(FLOW_DIR)/eco.odb flow/finish.tcl flow/setup.tcl tools/tools.mk FORCE
+	$(update_key)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.key
+	$(call timed,finish) $(call layout,flow/finish.tcl,$(FLOW_DIR)/finish.log)
+
+# GDS merged by KLayout from the final DEF, with the kit's cell and SRAM
+# layouts. The SRAM's layout holds eight empty placeholder cells, which the
+# merge may leave empty.
+KIT := $(PDK_ROOT)/ihp-sg13g2
+CELL_GDS := $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+SRAM_PLACEHOLDERS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
+	$(call timed,gds) env GDS_ALLOW_EMPTY='$(SRAM_PLACEHOLDERS)' klayout -zz -rd design_name=$(TOP) \
+	  -rd in_def=$(FLOW_DIR)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(FLOW_DIR)/final.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/gds.log 2>&1
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/final.def IMAGE=$@ \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+# Hand-off views, each timing view from a session with its corner alone
+handoff_views := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
+handoff: $(handoff_views)
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+	mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_DIR)/$(TOP)_fast.lib $(HANDOFF_DIR)/$(TOP)_fast.spef &: $(FLOW_DIR)/final.odb flow/handoff.tcl flow/report.tcl $(FUNC_SDC)
+	mkdir -p $(@D) && HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=fast $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_fast.log)
+
+$(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_slow.spef $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc &: \
+  $(FLOW_DIR)/final.odb flow/handoff.tcl flow/report.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	mkdir -p $(@D) && HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=slow $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_slow.log)
 
 # floorplan and scan targets, held against the placed design
 check_floorplan: $(FLOW_DIR)/place.odb
 	$(call layout,flow/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan.log); status=$$?; \
 	grep -E '^(FAIL|PASS|INFO)' $(FLOW_DIR)/check_floorplan.log; exit $$status
+
+# Checks of a routed database. Their own variables name the database and
+# the constraints, so that a check can be tried on a faulty copy without
+# building the flow again.
+CHECK_DB ?= $(FLOW_DIR)/final.odb
+CHECK_FUNC_SDC ?= $(FUNC_SDC)
+CHECK_SHIFT_SDC ?= $(SHIFT_SDC)
+check_env = CHECK_DB=$(CHECK_DB) CHECK_FUNC_SDC=$(CHECK_FUNC_SDC) CHECK_SHIFT_SDC=$(CHECK_SHIFT_SDC) \
+  CHECK_PARASITICS=$(FLOW_DIR)/$@_parasitics CHECK_REPORTS=$(REPORTS_DIR)
+
+# pix_clk insertion delay and skew; CLOCK_INSERTION_LIMIT and
+# CLOCK_SKEW_LIMIT tighten the bounds of 3.0 and 0.6 ns
+check_clock: $(CHECK_DB)
+	$(check_env) \
+	  $(if $(CLOCK_INSERTION_LIMIT),CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT)) $(if $(CLOCK_SKEW_LIMIT),CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)) \
+	  $(call layout,flow/check_clock.tcl,$(FLOW_DIR)/check_clock.log); status=$$?; \
+	grep -E '^(FAIL|PASS|INFO)' $(FLOW_DIR)/check_clock.log; \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(FLOW_DIR)/check_clock.log; then echo "FAIL check_clock stopped, see $(FLOW_DIR)/check_clock.log"; fi; exit $$status
+
+# the routed design against its gate, with signoff/pending
+check_route: $(CHECK_DB)
+	mkdir -p $(REPORTS_DIR) && $(check_env) $(call layout,flow/check_route.tcl,$(FLOW_DIR)/check_route.log); status=$$?; \
+	grep -E '^(FAIL|PASS|PENDING|INFO)' $(FLOW_DIR)/check_route.log; \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(FLOW_DIR)/check_route.log; then echo "FAIL check_route stopped, see $(FLOW_DIR)/check_route.log"; fi; exit $$status
 
 # own checks on netlists
 include tests/checks.mk
@@ -80,4 +153,4 @@ early: $(FLOW_DIR)/place.odb
 	$(signoff_run) --early $(FLOW_DIR)/place.def --out build/signoff_early
 
 # the flow at full size as far as it goes, with its checks
-ci-flow: place check_floorplan check-macro-reset early
+ci-flow: place check_floorplan check-macro-reset early route check_clock check_route

@@ -5,6 +5,12 @@ read_db $results/pdn.odb
 read_sdc $func_sdc
 design_settings
 
+# The layout leaves scan_en and test_mode free, where the functional SDC
+# holds them at 0. Shift paths are then timed and get hold repair, and both
+# nets are buffered to the fanout limit instead of keeping all their loads.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -69,7 +75,7 @@ for {set chain 0} {$chain < 15} {incr chain} {
 lappend chains [lsort -integer -index 0 $fabric_flops]
 
 set bin [expr {round(20.0 * $dbu)}]
-set chain 0
+set orders {}
 foreach stripe $chains {
   set half [expr {[llength $stripe] / 2}]
   set west [lrange $stripe 0 [expr {$half - 1}]]
@@ -90,10 +96,75 @@ foreach stripe $chains {
       set forward [expr {!$forward}]
     }
   }
-  if {[string match *meta* [[lindex $order end] getName]]} {
-    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
-  }
+  lappend orders $order
+}
 
+# Chain ends
+# Each chain ends on a flop whose asynchronous reset is wired, so that
+# scan_out is known once reset is released. Only the control units have
+# such flops, so a chain whose stripe holds none takes the nearest one from
+# another chain of its clock.
+proc wired_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
+  set net [$iterm getNet]
+  if {[llength [$net getBTerms]]} { return 1 }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [expr {![string match sg13g2_tie* [[[$other getInst] getMaster] getName]]}]
+    }
+  }
+  return 0
+}
+proc chain_end {inst} {
+  expr {[wired_reset $inst] && ![string match *meta* [$inst getName]]}
+}
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+# Chains whose last flop will do keep it. The others are served nearest
+# pair first, which keeps the longest detour short.
+set ends {}
+set open_chains {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set last [lindex $orders $chain end]
+  if {[chain_end $last]} {
+    dict set ends [$last getName] 1
+  } else {
+    lappend open_chains $chain
+  }
+}
+set pairs {}
+foreach chain $open_chains {
+  lassign [centre [lindex $orders $chain end]] last_x last_y
+  for {set other 0} {$other < 16} {incr other} {
+    if {($other == 15) != ($chain == 15)} continue
+    foreach inst [lindex $orders $other] {
+      if {[dict exists $ends [$inst getName]] || ![chain_end $inst]} continue
+      lassign [centre $inst] x y
+      lappend pairs [list [expr {abs($x - $last_x) + abs($y - $last_y)}] $chain $inst]
+    }
+  }
+}
+foreach pair [lsort -real -index 0 $pairs] {
+  lassign $pair distance chain inst
+  if {$chain ni $open_chains || [dict exists $ends [$inst getName]]} continue
+  for {set donor 0} {$donor < 16} {incr donor} {
+    set at [lsearch -exact [lindex $orders $donor] $inst]
+    if {$at >= 0} break
+  }
+  lset orders $donor [lreplace [lindex $orders $donor] $at $at]
+  lset orders $chain [concat [lindex $orders $chain] [list $inst]]
+  dict set ends [$inst getName] 1
+  set open_chains [lsearch -all -inline -not -exact $open_chains $chain]
+  puts [format "scan chain %d ends on %s, %.0f um from its last flop" $chain [$inst getName] [expr {$distance / $dbu}]]
+}
+if {[llength $open_chains]} { error "no flop with a wired reset is left to end scan chains $open_chains" }
+
+set chain 0
+foreach order $orders {
   set source [$block findBTerm "scan_in\[$chain\]"]
   set previous [$source getNet]
   if {$previous eq "NULL"} {
