@@ -1,0 +1,88 @@
+`timescale 1ns / 1ps
+// Pixel input driver with random gaps
+module rce_pixel_source (
+  input  logic        pix_clk,
+  output logic        in_valid,
+  output logic [29:0] in_data,
+  output logic        in_sof,
+  output logic        in_eol,
+  output logic        in_eof,
+  input  logic        in_ready
+);
+
+  typedef struct packed {
+    logic [29:0] data;
+    logic sof;
+    logic eol;
+    logic eof;
+  } source_beat_t;
+
+  source_beat_t beats[$];
+
+  // gap_percent: chance that an idle run starts in a cycle; gap_run_max: its longest length
+  int gap_percent = 0;
+  int gap_run_max = 1;
+  bit hold_sof = 1'b0;
+  bit hold_all = 1'b0;
+  longint sent = 0;
+  int idle_left = 0;
+
+  initial begin
+    in_valid = 1'b0;
+    in_data = '0;
+    in_sof = 1'b0;
+    in_eol = 1'b0;
+    in_eof = 1'b0;
+  end
+
+  always @(posedge pix_clk) begin
+    bit idle;
+
+    if (in_valid === 1'b1 && in_ready === 1'b1) begin
+      if (beats.size() > 0)
+        void'(beats.pop_front());
+      sent++;
+    end
+
+    if (idle_left > 0) begin
+      idle_left--;
+      idle = 1'b1;
+    end else if (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
+      idle_left = $urandom_range(gap_run_max, 1) - 1;
+      idle = 1'b1;
+    end else begin
+      idle = 1'b0;
+    end
+
+    if (beats.size() > 0 && !idle && !hold_all && !(beats[0].sof && hold_sof)) begin
+      in_valid <= 1'b1;
+      in_data <= beats[0].data;
+      in_sof <= beats[0].sof;
+      in_eol <= beats[0].eol;
+      in_eof <= beats[0].eof;
+    end else begin
+      in_valid <= 1'b0;
+    end
+  end
+
+  function automatic void push(logic [29:0] data, logic sof, logic eol, logic eof);
+    source_beat_t beat;
+    beat.data = data;
+    beat.sof = sof;
+    beat.eol = eol;
+    beat.eof = eof;
+    beats.push_back(beat);
+  endfunction
+
+  // Drop in_valid at once as well, so that a beat on the port is never taken
+  // after the queue behind it has changed.
+  function automatic void flush();
+    beats.delete();
+    in_valid = 1'b0;
+  endfunction
+
+  function automatic int pending();
+    return beats.size();
+  endfunction
+
+endmodule
