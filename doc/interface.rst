@@ -247,7 +247,7 @@ Configuration writes during frames
    A frame uses the W and H that it took at its ``in_sof`` until its last output beat. A change never affects a frame that has already started, on the input or the output side.
 
 Pixel reset against a command
-   A command whose handshake has not completed when ``pix_rst_n`` falls is dropped by the fabric side, and STATUS.CMD_DROP is set. Whether its memory write took place is not defined, but a word is never written in part. A waiting coefficient-port access gets ERROR. A dropped command is never performed after the pixel reset ends.
+   A command whose acknowledge has not reached the fabric side when ``pix_rst_n`` falls is dropped by the fabric side, and STATUS.CMD_DROP is set. A command already acknowledged is complete and sets no flag, although BUSY stays 1 until the acknowledge has fallen. Whether its memory write took place is not defined, but a word is never written in part. A waiting coefficient-port access gets ERROR. A dropped command is never performed after the pixel reset ends.
 
 Fabric reset against a command
    The staging word, ``COEF_ADDR`` and the command code have no reset. A command that the pixel side has already taken is completed with those held values. A command that it has not yet taken is either completed in full or not performed.
