@@ -36,3 +36,23 @@ Each run that decided something has a record beside this file. Figures are at th
      - not run
      - 76,275
      - 900,830
+   * - `r03 <r03_route.rst>`_
+     - ``3cd8db8``
+     - detailed route, ECO, GDS
+     - +0.044
+     - 0
+     - +0.061
+     - global route 10,822 over derated capacity (see record)
+     - 0
+     - 79,446
+     - 1,109,036
+   * - \`r04 <r04_bench.rst>\`_
+     - \`\`d5f2a0f\`\`
+     - testbench on RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -

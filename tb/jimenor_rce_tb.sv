@@ -1991,7 +1991,7 @@ module jimenor_rce_tb;
     u_ahb.transfer_trans(1'b1, REG_IRQ_EN, 32'hF, 2'b01, last_error, last_waits);
     if (last_error || last_waits != 0)
       fail("BUSY transfer did not get a zero-wait OKAY");
-    snapshot(after);
+    snapshot(later);
     foreach (earlier[i])
       if (earlier[i] !== later[i])
         fail($sformatf("register %0d changed from %h to %h by a refused transfer", i, earlier[i], later[i]));
