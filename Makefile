@@ -154,3 +154,4 @@ early: $(FLOW_DIR)/place.odb
 
 # the flow at full size as far as it goes, with its checks
 ci-flow: place check_floorplan check-macro-reset early route check_clock check_route
+	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/final.odb

@@ -16,22 +16,22 @@ The plan was reviewed before design work by readers who had only the requirement
      - A fabric coefficient read during a stall reloads ``A_DOUT`` under the held E7 register, so both output pixels of the stalled center come out wrong in R, G and B, also during ``out_ready`` back-pressure.
      - high
      - A read takes two stall cycles. In the second the memories read again, from a 9-bit shadow register, the address of the pipeline's last read. Writes keep ``A_REN`` low.
-     - ``coef_live``
+     - ``live`` (failing, listed open)
    * - R2
      - A 25-bit sum wraps at 17 taps: every coefficient at -1024 on a white field gives -17,808,384, which wraps positive, and the pixel clips to 1023 instead of 0.
      - high
      - The sum has 21 + ceil(log2 ``TAPS``) bits, 26 at 17 taps, in the RTL and the model.
-     - ``extremes``
+     - ``extreme``
    * - R3
      - A pixel reset with a coefficient command in flight holds the bus with wait states for the whole reset, replays the old request afterwards, and a synchronized status leaves a window in which a command gets OKAY during the reset.
      - high
      - A pixel-reset status on ``hclk``, set asynchronously by ``pix_rst_n``, drops the request, and every waiting or new coefficient access gets ERROR. The pixel side takes a request only after seeing it low since its own reset.
-     - ``pix_reset``
+     - ``pixreset`` (failing, listed open)
    * - R4
      - ``hresetn`` between the pixel side taking a write and its write slot clears the staging registers, so word 0 (the flat class) is written with zeros or with a mix.
      - medium
      - The staging word, address and command code have no reset and cannot be written while a command is in flight. The minimum ``hresetn`` length covers a command already taken.
-     - ``h_reset``
+     - ``fabreset``
    * - R5
      - Width and height taken at ``in_sof`` change the tail of the frame before, which is still being swept: its last lines come out short and its ``out_eof`` is lost.
      - medium
@@ -46,17 +46,17 @@ The plan was reviewed before design work by readers who had only the requirement
      - Six separate 64-bit writes tear a coefficient across two memories for about 150 cycles, and a change from +1 to -1 reads as +511.
      - medium
      - One command writes the 384-bit staging word into all six memories on one edge, with one stall cycle.
-     - ``coef_live``
+     - ``live`` (failing, listed open)
    * - R8
      - At the plan's first outline the MAC region starts at 61% density and would reach 75 to 78% after the tree, scan and repair.
      - medium
      - Both macro columns stand flush north, one south band takes the control units and the west end of the B array, and the MAC region starts at or below 55%.
-     - placement record in runs/
+     - placement record r02 (40.1%)
    * - R9
      - A clock gate with nine flops breaks the fanout limit of 8 when left unbuffered, and the tree builder may leave a net of ten sinks or fewer without a tree.
      - medium
      - Banks of 16 to 64 flops, and every gated net is checked for a tree after clock tree synthesis.
-     - clock tree check (not yet run)
+     - clock tree stage check and ``make check_clock`` (r03)
 
 A second review of the plan found the cases below. Each held for the plan as it then stood, and the specification was settled before the RTL was written.
 
@@ -78,12 +78,12 @@ A second review of the plan found the cases below. Each held for the plan as it 
      - The pixel-reset status, set asynchronously, reaches the request and bus state flops of ``hclk`` inside their setup window, and a waiting access can end with no state active and ``ahb_hreadyout`` stuck low.
      - high
      - The status from the ``reset_sync`` passes through a further ``sync_2ff`` on ``hclk`` for both edges before any request or bus logic uses it.
-     - ``pix_reset``, sign-off crossings
+     - ``pixreset`` (failing, listed open), sign-off crossings
    * - S3
      - A transfer in the first ``hclk`` cycle after ``hresetn`` rises meets address-phase registers still held by the synchronized reset, and completes with OKAY while its write is lost.
      - medium
      - ``hresetn`` is released synchronously, as AHB-Lite requires. The address-phase registers are cleared straight from it, and the data phase waits until the synchronized reset ends.
-     - ``h_reset``
+     - ``fabreset``
    * - S4
      - Width and height cross to the pixel domain bit by bit, so an ``in_sof`` during a change from 512 to 480 can take width 0, or a width and height from two writes.
      - medium
