@@ -16,7 +16,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - A fabric coefficient read during a stall reloads ``A_DOUT`` under the held E7 register, so both output pixels of the stalled center come out wrong in R, G and B, also during ``out_ready`` back-pressure.
      - high
      - A read takes two stall cycles. In the second the memories read again, from a 9-bit shadow register, the address of the pipeline's last read. Writes keep ``A_REN`` low.
-     - ``live`` (failing, listed open)
+     - ``live``
    * - R2
      - A 25-bit sum wraps at 17 taps: every coefficient at -1024 on a white field gives -17,808,384, which wraps positive, and the pixel clips to 1023 instead of 0.
      - high
@@ -26,7 +26,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - A pixel reset with a coefficient command in flight holds the bus with wait states for the whole reset, replays the old request afterwards, and a synchronized status leaves a window in which a command gets OKAY during the reset.
      - high
      - A pixel-reset status on ``hclk``, set asynchronously by ``pix_rst_n``, drops the request, and every waiting or new coefficient access gets ERROR. The pixel side takes a request only after seeing it low since its own reset.
-     - ``pixreset`` (failing, listed open)
+     - ``pixreset``
    * - R4
      - ``hresetn`` between the pixel side taking a write and its write slot clears the staging registers, so word 0 (the flat class) is written with zeros or with a mix.
      - medium
@@ -46,7 +46,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - Six separate 64-bit writes tear a coefficient across two memories for about 150 cycles, and a change from +1 to -1 reads as +511.
      - medium
      - One command writes the 384-bit staging word into all six memories on one edge, with one stall cycle.
-     - ``live`` (failing, listed open)
+     - ``live``
    * - R8
      - At the plan's first outline the MAC region starts at 61% density and would reach 75 to 78% after the tree, scan and repair.
      - medium
@@ -78,7 +78,7 @@ A second review of the plan found the cases below. Each held for the plan as it 
      - The pixel-reset status, set asynchronously, reaches the request and bus state flops of ``hclk`` inside their setup window, and a waiting access can end with no state active and ``ahb_hreadyout`` stuck low.
      - high
      - The status from the ``reset_sync`` passes through a further ``sync_2ff`` on ``hclk`` for both edges before any request or bus logic uses it.
-     - ``pixreset`` (failing, listed open), sign-off crossings
+     - ``pixreset``, sign-off crossings
    * - S3
      - A transfer in the first ``hclk`` cycle after ``hresetn`` rises meets address-phase registers still held by the synchronized reset, and completes with OKAY while its write is lost.
      - medium

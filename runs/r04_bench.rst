@@ -12,18 +12,13 @@ The bench now drives every input 0.1 ns after the edge and reads every output as
    OPEN  bench        12 of 14 items passed, 138 s
    figures: bench_sweep_cycles=960
 
-.. list-table::
-   :header-rows: 1
+Two runs still failed then. The live run hung because Verilator copies automatic variables into a ``join_none`` process, so its stop flag never reached the background loop; the flags are now module-level. The pixreset run expected CMD_DROP after a command whose acknowledge had already reached the fabric side; the interface document now says that such a command is complete, and the run requires CMD_DROP only where no acknowledge can exist yet.
 
-   * - Run
-     - Result
-   * - workload
-     - pass, FIGURE sweep_cycles 960
-   * - random (seeds 1, 2), extreme, restart, fabreset, minreset, regs
-     - pass
-   * - live
-     - fails at its watchdog (2,000 us) before its first note; cause not found
-   * - pixreset
-     - fails where a pixel reset falls after the acknowledge has reached the fabric side: the run expects CMD_DROP, the design completes the command
+After these fixes ``make test`` gives::
 
-Both failures stand in ``signoff/pending``. The interface document now says that an acknowledged command is complete, so the pixreset run is the one to change. Coverage and mutants were not run, because the mutant check needs every run to pass.
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        14 of 14 items passed, 140 s
+   figures: bench_sweep_cycles=960
+
+All ten runs pass in Verilator (1.9 s of runs after a 2.5 minute build) and in the four-state simulator (3.2 s). Faults planted in a copy of the bench (a flipped data bit, a flipped marker, data changed under back-pressure, out_valid during reset, a line gap, a wrong in_eol, a flipped read-data bit, a wrong hresp, out_ready stuck low) and three wrong models each gave BENCH FAIL. Coverage, mutants and gate-level runs were not run.

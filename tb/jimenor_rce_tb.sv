@@ -23,7 +23,7 @@ module jimenor_rce_tb;
   // bounds read from the interface document; the read path of STATUS adds up
   // to two hclk edges to each of the PIX_RESET bounds
   localparam int BUSY_LIMIT_HCLK = 24;
-  localparam int PIX_RESET_RISE_HCLK = 4 + 2;
+  localparam int PIX_RESET_RISE_HCLK = 3 + 2;
   localparam int PIX_RESET_FALL_HCLK = 6 + 2;
   localparam int ERROR_AFTER_RESET_HCLK = 4 + 2 + 2;
   localparam real CONFIG_SETTLE_NS = 200.0;
@@ -136,7 +136,19 @@ module jimenor_rce_tb;
   logic sampled_out_eol;
   logic sampled_out_eof;
 
+  // A sample counts only if no pixel reset has begun since it was taken, so
+  // that a pulse shorter than half a cycle leaves no stale value behind.
+  int pix_resets = 0;
+  int sampled_resets = 0;
+  logic sampled_out_of_reset = 1'b0;
+  logic pix_sample_good;
+
+  always @(negedge d_pix_rst_n)
+    pix_resets++;
+
   always @(negedge pix_clk) begin
+    sampled_resets <= pix_resets;
+    sampled_out_of_reset <= d_pix_rst_n;
     sampled_in_ready <= d_in_ready;
     sampled_out_valid <= d_out_valid;
     sampled_out_data <= d_out_data;
@@ -146,12 +158,13 @@ module jimenor_rce_tb;
   end
 
   // a reset acts at once, without waiting for the sampling edge
-  assign in_ready = d_pix_rst_n ? sampled_in_ready : d_in_ready;
-  assign out_valid = d_pix_rst_n ? sampled_out_valid : d_out_valid;
-  assign out_data = d_pix_rst_n ? sampled_out_data : d_out_data;
-  assign out_sof = d_pix_rst_n ? sampled_out_sof : d_out_sof;
-  assign out_eol = d_pix_rst_n ? sampled_out_eol : d_out_eol;
-  assign out_eof = d_pix_rst_n ? sampled_out_eof : d_out_eof;
+  assign pix_sample_good = d_pix_rst_n && sampled_out_of_reset && (sampled_resets == pix_resets);
+  assign in_ready = pix_sample_good ? sampled_in_ready : d_in_ready;
+  assign out_valid = pix_sample_good ? sampled_out_valid : d_out_valid;
+  assign out_data = pix_sample_good ? sampled_out_data : d_out_data;
+  assign out_sof = pix_sample_good ? sampled_out_sof : d_out_sof;
+  assign out_eol = pix_sample_good ? sampled_out_eol : d_out_eol;
+  assign out_eof = pix_sample_good ? sampled_out_eof : d_out_eof;
 
   logic sampled_ahb_hreadyout;
   logic [31:0] sampled_ahb_hrdata;
@@ -229,7 +242,7 @@ module jimenor_rce_tb;
 
   rce_pixel_sink u_sink (
     .pix_clk   (pix_clk),
-    .pix_rst_n (pix_rst_n),
+    .pix_rst_n (d_pix_rst_n),
     .out_valid (out_valid),
     .out_data  (out_data),
     .out_sof   (out_sof),
@@ -240,7 +253,7 @@ module jimenor_rce_tb;
 
   rce_scoreboard u_board (
     .pix_clk   (pix_clk),
-    .pix_rst_n (pix_rst_n),
+    .pix_rst_n (d_pix_rst_n),
     .in_valid  (in_valid),
     .in_data   (in_data),
     .in_sof    (in_sof),
@@ -288,8 +301,14 @@ module jimenor_rce_tb;
   logic        drop_possible = 1'b0;
 
   int sof_holds = 0;
+
+  // Flags shared with processes forked off a task live here, because an
+  // automatic variable may be copied into a process that join_none starts.
+  bit background_run = 1'b0;
+  bit background_done = 1'b0;
+  int background_writes = 0;
+  int background_reads = 0;
   int busy_worst = 0;
-  int value_error_waits = 0;
   int last_waits = 0;
   logic last_error = 1'b0;
   bit needed [512];
@@ -512,7 +531,7 @@ module jimenor_rce_tb;
   function automatic void apply_config();
     u_board.cfg_width = fab_width;
     u_board.cfg_height = fab_height;
-    u_board.cfg_enable = fab_ctrl[0];
+    u_board.set_enable(fab_ctrl[0]);
   endfunction
 
   function automatic void hold_sof();
@@ -536,7 +555,7 @@ module jimenor_rce_tb;
     @(posedge pix_clk);
     #0.1;
     if (addr == REG_CTRL && data[0])
-      u_board.cfg_enable = 1'b1;
+      u_board.set_enable(1'b1);
     write_check(addr, data, 1'b0, "configuration write");
     fork
       begin
@@ -909,9 +928,6 @@ module jimenor_rce_tb;
   task automatic test_workload();
     int plan;
     int repeat_addr;
-    bit writer_run;
-    bit writer_done;
-    int writes;
     longint target;
     startup();
     clear_needed();
@@ -924,35 +940,35 @@ module jimenor_rce_tb;
     repeat_addr = coef_address(plan_pixels, plans[plan].base, 960, 19, 10, 0, 480);
     coef_write(repeat_addr, u_board.latest_word(repeat_addr), 1'b1);
 
-    writer_run = 1'b1;
-    writer_done = 1'b0;
-    writes = 0;
+    background_run = 1'b1;
+    background_done = 1'b0;
+    background_writes = 0;
     fork
       begin
         target = u_board.cycle + 64;
-        while (writer_run) begin
+        while (background_run) begin
           while (u_board.cycle < target)
             @(posedge pix_clk);
-          if (writer_run) begin
+          if (background_run) begin
             write_check(REG_COEF_CMD, 32'd1, 1'b0, "periodic write command");
             u_board.note_command(1);
-            writes++;
+            background_writes++;
           end
           target += 64;
         end
-        writer_done = 1'b1;
+        background_done = 1'b1;
       end
     join_none
 
     send_whole(plan);
     drain(200000, "workload");
-    writer_run = 1'b0;
-    wait (writer_done);
+    background_run = 1'b0;
+    wait (background_done);
     wait_not_busy("last periodic write");
 
     $display("FIGURE sweep_cycles %0d", u_board.worst_line);
     note($sformatf("workload: %0d output lines, %0d periodic writes, %0d write stalls inside lines",
-                   u_board.lines_measured, writes, u_board.commands_charged));
+                   u_board.lines_measured, background_writes, u_board.commands_charged));
     if (u_board.lines_measured != 40)
       fail($sformatf("workload: %0d output lines measured, expected 40", u_board.lines_measured));
     if (u_board.worst_line != 960)
@@ -1088,10 +1104,6 @@ module jimenor_rce_tb;
     int plan;
     int hot[$];
     int used[$];
-    bit run_bus;
-    bit bus_done;
-    int writes;
-    int reads;
     int switched;
     coef_word_t word;
     startup();
@@ -1117,15 +1129,15 @@ module jimenor_rce_tb;
     for (int i = 0; i < 5; i++)
       send_whole(plans.size() - 5 + i);
 
-    run_bus = 1'b1;
-    bus_done = 1'b0;
-    writes = 0;
-    reads = 0;
+    background_run = 1'b1;
+    background_done = 1'b0;
+    background_writes = 0;
+    background_reads = 0;
     fork
       begin
         int step;
         step = 0;
-        while (run_bus) begin
+        while (background_run) begin
           int addr;
           wait_pix(random_range(8, 50));
           // every sixth step holds the output back across two commands
@@ -1134,30 +1146,30 @@ module jimenor_rce_tb;
           if ($urandom_range(9) < 6) begin
             addr = hot[$urandom_range(hot.size() - 1)];
             coef_write(addr, random_word(WORD_SMOOTH), 1'b1);
-            writes++;
+            background_writes++;
           end else begin
             addr = used[$urandom_range(used.size() - 1)];
             coef_read(addr, word);
             if (word !== u_board.latest_word(addr))
               fail($sformatf("live: read of word %03h gave %h, expected %h", addr, word,
                              u_board.latest_word(addr)));
-            reads++;
+            background_reads++;
           end
           if (step % 6 == 5) begin
             coef_read(used[$urandom_range(used.size() - 1)], word);
-            reads++;
+            background_reads++;
             wait_pix(random_range(5, 40));
             u_sink.force_low = 1'b0;
           end
           step++;
         end
-        bus_done = 1'b1;
+        background_done = 1'b1;
       end
     join_none
 
     drain(100000, "live");
-    run_bus = 1'b0;
-    wait (bus_done);
+    background_run = 1'b0;
+    wait (background_done);
     u_sink.force_low = 1'b0;
 
     switched = 0;
@@ -1165,8 +1177,8 @@ module jimenor_rce_tb;
       if (u_board.current[hot[i]] > 0)
         switched++;
     note($sformatf("live: %0d writes, %0d reads, %0d hot words switched during output",
-                   writes, reads, switched));
-    if (switched == 0 || reads < 5)
+                   background_writes, background_reads, switched));
+    if (switched == 0 || background_reads < 5)
       fail("live: no coefficient word switched during output");
 
     // one more frame with the final words
@@ -1447,9 +1459,7 @@ module jimenor_rce_tb;
 
   // A write command with a pixel reset offset_ns after the end of its data
   // phase (negative: before it), and a coefficient-port read queued behind it.
-  // The first call, far outside the handshake, gives the normal wait count.
-  int normal_waits = 0;
-
+  // The first call comes long after the handshake has completed.
   task automatic command_under_pixel_reset(real offset_ns, int addr);
     coef_word_t old_word;
     coef_word_t new_word;
@@ -1466,7 +1476,7 @@ module jimenor_rce_tb;
     realtime fall_time;
     realtime rise_time;
     bit in_reset;
-    bit cut_short;
+    bit too_early;
     int other_addr;
     logic settled;
     realtime settled_time;
@@ -1496,9 +1506,9 @@ module jimenor_rce_tb;
       end
     join
     in_reset = (cmd_end > fall_time) && (cmd_end < rise_time);
-    if (normal_waits == 0)
-      normal_waits = wait_waits;
-    cut_short = wait_error && (wait_waits < normal_waits - 1) && (fall_time > cmd_end);
+    // Within one pixel period of the command the pixel side cannot have seen
+    // the request through its synchronizer, so no acknowledge can exist.
+    too_early = (fall_time > cmd_end) && (fall_time < cmd_end + period_ns);
 
     // the access behind the command never waits long
     if (wait_error && wait_end > fall_time &&
@@ -1521,18 +1531,15 @@ module jimenor_rce_tb;
     if (cmd_error) begin
       if (status[FLAG_DROP] || word !== old_word)
         fail($sformatf("%s: refused command changed the word or set CMD_DROP", label));
-    end else if (in_reset) begin
+    end else if (in_reset || too_early) begin
       if (!status[FLAG_DROP] || word !== old_word)
-        fail($sformatf("%s: command taken during the reset gave CMD_DROP %b and the %s word", label,
-                       status[FLAG_DROP], word === old_word ? "old" : "new"));
+        fail($sformatf("%s: command not acknowledged before the reset gave CMD_DROP %b and the %s word",
+                       label, status[FLAG_DROP], word === old_word ? "old" : "new"));
     end else begin
       if (status[FLAG_DROP] && !wait_error)
         fail($sformatf("%s: CMD_DROP set but the waiting access got OKAY", label));
       if (!status[FLAG_DROP] && word !== new_word)
         fail($sformatf("%s: command completed without CMD_DROP but the word is old", label));
-      if (cut_short && !status[FLAG_DROP])
-        fail($sformatf("%s: the reset cut the handshake short (ERROR after %0d of %0d waits) but CMD_DROP is 0",
-                       label, wait_waits, normal_waits));
     end
     if (!u_board.settle_word(addr, word))
       fail("bench: settle_word");
@@ -1574,8 +1581,8 @@ module jimenor_rce_tb;
       else
         shadow_write(REG_IRQ_EN, 32'h5);
     end
-    if (last_waits < 1 || last_waits > 3)
-      fail($sformatf("first transfer after hresetn: %0d wait states, expected 1 to 3", last_waits));
+    if (last_waits != 1)
+      fail($sformatf("first transfer after hresetn: %0d wait states, expected 1", last_waits));
   endtask
 
   task automatic check_fabric_reset_values();
@@ -1844,14 +1851,14 @@ module jimenor_rce_tb;
   // ---------------------------------------------------------------------------
   // register map
 
-  // An illegal value is only seen in the data phase, and one wait state
-  // before the ERROR response is accepted for it.
+  // A checked write takes its one wait state before the ERROR response.
   task automatic expect_error_write(logic [11:0] addr, logic [31:0] data, string what);
+    int low_edges;
+    low_edges = (addr == REG_WIDTH || addr == REG_HEIGHT || addr == REG_COEF_CMD) ? 2 : 1;
     write_check(addr, data, 1'b1, what);
-    if (last_waits < 1 || last_waits > 2)
-      fail($sformatf("%s: ERROR response took %0d cycles with hready low", what, last_waits));
-    else if (last_waits == 2)
-      value_error_waits++;
+    if (last_waits != low_edges)
+      fail($sformatf("%s: ERROR response took %0d cycles with hready low, expected %0d", what,
+                     last_waits, low_edges));
   endtask
 
   task automatic expect_error_access(logic is_write, logic [11:0] addr, logic [2:0] size, string what);
@@ -2012,14 +2019,21 @@ module jimenor_rce_tb;
     if (last_waits != 0)
       fail($sformatf("CTRL write with BUSY at 0 took %0d wait states", last_waits));
     wait_not_busy("CTRL transfer");
+    write_reg(REG_WIDTH, 32'd960);
+    if (last_waits != 1)
+      fail($sformatf("WIDTH write with BUSY at 0 took %0d wait states, expected the one of its value check",
+                     last_waits));
+    wait_not_busy("WIDTH transfer");
 
     // BUSY: a configuration write while BUSY waits, reads never wait
     write_reg(REG_WIDTH, 32'd32);
     read_reg(REG_STATUS, data);
     if (!data[BIT_BUSY])
       fail("BUSY not set after a WIDTH write");
+    // an illegal write gets its ERROR at once, BUSY or not
+    expect_error_write(REG_HEIGHT, 32'd2, "illegal HEIGHT while BUSY");
     write_reg(REG_HEIGHT, 32'd4);
-    if (last_waits == 0)
+    if (last_waits <= 1)
       fail("HEIGHT write while BUSY did not wait");
     read_reg(REG_STATUS, data);
     if (!data[BIT_BUSY])
@@ -2135,8 +2149,7 @@ module jimenor_rce_tb;
       fail("configuration between frames: frame count");
     u_sink.stall_percent = 0;
     check_flags(1'b0, "register map");
-    note($sformatf("register map: longest BUSY %0d hclk cycles, %0d value errors with a wait state",
-                   busy_worst, value_error_waits));
+    note($sformatf("register map: longest BUSY %0d hclk cycles", busy_worst));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2170,6 +2183,10 @@ module jimenor_rce_tb;
     limit_us = (watchdog_us > 0.0) ? watchdog_us : (test_name == "workload") ? 3000.0 : 2000.0;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, limit_us));
+    note($sformatf("at the watchdog: %0d input beats left, %0d taken, %0d beats out, frame %0d of %0d line %0d beat %0d, in_ready %b out_valid %b out_ready %b",
+                   u_source.pending(), u_board.beats_in, u_board.beats_out, u_board.out_frame,
+                   u_board.frames.size(), u_board.out_line, u_board.out_x, in_ready, out_valid,
+                   out_ready));
     $display("BENCH FAIL");
     $finish;
   end

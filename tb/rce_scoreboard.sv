@@ -140,6 +140,18 @@ module rce_scoreboard
     return versions[addr].size() > 0;
   endfunction
 
+  // An in_sof taken while ENABLE is 0 waits, and takes the size that comes with ENABLE = 1.
+  function automatic void set_enable(bit value);
+    int index;
+    cfg_enable = value;
+    index = frames.size() - 1;
+    if (value && open && !frames[index].enabled) begin
+      frames[index].width = cfg_width;
+      frames[index].height = cfg_height;
+      frames[index].enabled = 1'b1;
+    end
+  endfunction
+
   function automatic void note_command(int stall_cycles);
     command_t command;
     command.issued = cycle;

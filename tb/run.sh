@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Testbench runs. "tb/run.sh" builds with Verilator and runs every bench run of
 # design.json; "tb/run.sh sim" runs them in the simulator whose wrapper BENCH_SIM
-# names (called as: WRAPPER FILELIST SEED PLUSARGS...). Runs can be given as
-# arguments instead, for example tb/run.sh verilator "+test=regs".
+# names, called as: WRAPPER TOP ARGUMENT_FILE LOG, where the argument file holds
+# the sources and the run's plusargs. Runs can be given as arguments instead,
+# for example tb/run.sh verilator "+test=regs".
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -53,13 +54,15 @@ total=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
   log=$out/logs/$mode.$name.log
-  seed=$(echo "$run" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p')
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
   if [ "$mode" = verilator ]; then
     "$out/obj/jimenor_rce_tb" $run "+period_ns=$period" > "$log" 2>&1 || true
   else
-    "$BENCH_SIM" "$files" "${seed:-1}" $run "+period_ns=$period" > "$log" 2>&1 || true
+    args=$out/args/$name.f
+    mkdir -p "$out/args"
+    { echo "-f $files"; printf '%s\n' $run "+period_ns=$period"; } > "$args"
+    "$BENCH_SIM" jimenor_rce_tb "$args" "$log" || true
   fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
