@@ -46,9 +46,9 @@ Each run that decided something has a record beside this file. Figures are at th
      - 0
      - 79,446
      - 1,109,036
-   * - \`r04 <r04_bench.rst>\`_
-     - \`\`d5f2a0f\`\`
-     - testbench on RTL
+   * - `r04 <r04_bench.rst>`_
+     - ``4de654e``
+     - testbench on RTL, all ten runs pass
      -
      -
      -
