@@ -143,7 +143,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 8
 signoff_run = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
-.PHONY: test bench-signoff early check-macro-reset ci-flow
+.PHONY: test early check-macro-reset ci-flow signoff
 
 # the project's test command
 test:
@@ -151,6 +151,20 @@ test:
 
 early: $(FLOW_DIR)/place.odb
 	$(signoff_run) --early $(FLOW_DIR)/place.def --out build/signoff_early
+
+# The level from a clean checkout to GDS and its views, the project's own
+# scripts on the final layout, then the whole sign-off run. Every step runs
+# even after a failure, and the target fails if any did.
+FINAL_DB := $(FLOW_DIR)/final.odb
+signoff: finish handoff
+	@status=0; \
+	for target in check_floorplan check_clock check_route; do \
+	  $(MAKE) --no-print-directory $$target || status=1; done; \
+	for target in scan-sim xprop-sim latency; do \
+	  $(MAKE) --no-print-directory $$target NETLIST=$(FINAL_DB) || status=1; done; \
+	$(signoff_run) || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every step ended without a failure"; \
+	else echo "make signoff: a step failed, see above"; fi; exit $$status
 
 # the flow at full size as far as it goes, with its checks
 ci-flow: place check_floorplan check-macro-reset early route check_clock check_route

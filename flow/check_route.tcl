@@ -173,6 +173,19 @@ foreach {mode sdc} [list func $::env(CHECK_FUNC_SDC) shift $::env(CHECK_SHIFT_SD
     report_checks -path_delay max -corner $corner -group_path_count 3 -fields {fanout cap slew} > $::env(CHECK_REPORTS)/check_route_${mode}_${corner}_setup.txt
     report_checks -path_delay min -corner $corner -group_path_count 3 -fields {fanout cap slew} > $::env(CHECK_REPORTS)/check_route_${mode}_${corner}_hold.txt
   }
+  if {$mode ne "func"} continue
+
+  # stall net and coefficient broadcast
+  foreach {name paths} {stall "stall net" broadcast "coefficient broadcast"} {
+    lassign [${name}_paths] from to
+    foreach corner {slow fast} {
+      foreach {kind check} {max setup min hold} {
+        set slack [worst_path_slack $from $to $kind $corner]
+        result check_route.$name.$check.$corner [expr {$slack ne "none" && $slack >= 0}] \
+          "$paths $check at $corner: worst slack $slack ns"
+      }
+    }
+  }
 }
 
 foreach query $queries {

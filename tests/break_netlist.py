@@ -35,6 +35,17 @@ def set_pin(text, name, pin, net):
     return text[:start] + body + text[end:]
 
 
+def driving_flop(netlist, port):
+    """The first cell behind PORT that is not a buffer."""
+    net = port
+    while True:
+        instance, _ = netlist.drivers[net]
+        cell = netlist.cells[instance]
+        if not (trace_chains.BUFFER.match(cell) or cell == "assign"):
+            return instance, cell
+        net = netlist.pins[instance]["A"]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -44,6 +55,8 @@ def main():
                        help="feed the middle flop of CHAIN from two flops back")
     fault.add_argument("--tie-reset", metavar="PORT",
                        help="tie high the reset of the flop that drives PORT")
+    fault.add_argument("--bypass-flop", metavar="PORT",
+                       help="replace the flop that drives PORT by a buffer from its D input")
     args = parser.parse_args()
 
     netlist = trace_chains.Netlist(args.netlist)
@@ -59,6 +72,14 @@ def main():
         source = pin_text(text, order[middle - 2], "Q")
         text = set_pin(text, order[middle], "SCD", source)
         print(f"SCD of {order[middle]} now takes {source}, so {order[middle - 1]} leaves the chain")
+    elif args.bypass_flop is not None:
+        instance, cell = driving_flop(netlist, args.bypass_flop)
+        source = pin_text(text, instance, "D")
+        target = pin_text(text, instance, "Q")
+        text = set_pin(text, instance, "Q", "fault_open")
+        head, _, tail = text.rpartition("endmodule")
+        text = head + f" sg13g2_buf_1 fault_bypass (.A({source} ), .X({target} ));\nendmodule" + tail
+        print(f"{instance} ({cell}) replaced by a buffer from {source} to {target}")
     else:
         net = args.tie_reset
         while True:

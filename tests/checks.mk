@@ -3,6 +3,7 @@
 NETLIST ?= build/synth/jimenor_rce.v
 SCAN_DIR ?= build/scan
 XPROP_DIR ?= build/xprop
+LATENCY_DIR ?= build/latency
 RTL_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 
 include tools/sim.mk
@@ -20,7 +21,7 @@ check_name = $(basename $(notdir $(1)))
 scan_work = $(SCAN_DIR)/$(call check_name,$(NETLIST))
 xprop_work = $(XPROP_DIR)/$(call check_name,$(NETLIST))
 
-.PHONY: scan-sim scan-sim-selftest xprop-sim xprop-sim-rtl xprop-sim-selftest
+.PHONY: scan-sim scan-sim-selftest xprop-sim xprop-sim-rtl xprop-sim-selftest latency latency-selftest
 
 # Each recipe is one shell, so that the netlist path and the status carry
 # from step to step. A layout database is written out as a netlist first.
@@ -108,3 +109,17 @@ xprop-sim-selftest:
 	  || { echo "FAIL the reset simulation missed out_sof, see $$work/broken_xprop.log"; exit 1; }; \
 	grep -m 2 'out_sof is x' $$work/broken_xprop.log; \
 	echo "PASS xprop-sim rejects a control flop without reset"
+
+# register edges from the line-store read to out_data
+latency:
+	@$(call take_netlist,$(NETLIST),$(LATENCY_DIR)/$(call check_name,$(NETLIST))); \
+	python3 tests/latency/count_stages.py $$netlist
+
+# A flop bypassed at out_data[5] leaves that bit one edge short.
+latency-selftest:
+	@$(call take_netlist,$(NETLIST),$(LATENCY_DIR)/selftest); work=$(LATENCY_DIR)/selftest; \
+	python3 tests/break_netlist.py $$netlist $$work/broken.v --bypass-flop 'out_data[5]' || exit 1; \
+	if python3 tests/latency/count_stages.py $$work/broken.v > $$work/broken.txt; \
+	  then echo "FAIL the latency count passed a bypassed output flop"; exit 1; fi; \
+	grep '^FAIL' $$work/broken.txt | sed 's/^FAIL/expected failure:/'; \
+	echo "PASS latency rejects a bypassed output flop"
