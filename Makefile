@@ -147,7 +147,7 @@ signoff_run = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 # the project's test command
 test:
-	$(signoff_run) --only lock,design,bench --out build/signoff_test
+	$(signoff_run) --only lock,design,bench,coverage,mutants --out build/signoff_test
 
 early: $(FLOW_DIR)/place.odb
 	$(signoff_run) --early $(FLOW_DIR)/place.def --out build/signoff_early
