@@ -99,3 +99,34 @@ A second review of the plan found the cases below. Each held for the plan as it 
      - medium
      - A frame closed before its first complete line is discarded. It sets SOF_ERR and produces no output beat.
      - ``restart``
+
+Surviving mutants
+-----------------
+
+The mutant check of the sign-off command left six survivors on the first bench (29 of 30 caught over all modules, 15 of 20 in control logic). Each was answered with a test where the change reaches the ports. Where it does not, the reason is given and the survivor stays as a known weakness of the bench. With the new test the check caught 29 of 30 and 16 of 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Mutant
+     - Change at the ports
+     - Answer
+   * - ``pix_in`` loads the waiting beat's ``in_eol`` on every edge
+     - A beat held with ``in_ready`` at 0 takes the idle port's ``in_eol``, so EOL_ERR is set wrongly or lost.
+     - ``restart``: an ``in_sof`` waiting for ENABLE and a line's first beat waiting for a store are held while the idle port shows every marker set, and STATUS must stay clear. The source drives noise on an idle port in every run.
+   * - ``line_ctrl`` reads store 0 on every feed
+     - None. The extra read loads a capture register that no window row selects, and a write to store 0 in the same cycle takes priority. Feed 0 reads the store again before it is used.
+     - Known weakness.
+   * - ``line_ctrl`` also reads on feed 2
+     - None. Feed 2 reads word 0 again, which feed 0 already captured, and a window store is never written during a sweep.
+     - Known weakness.
+   * - ``pix_mem_rst_n`` stuck inactive
+     - None in simulation. The registers it resets have inputs at 0 from the second edge of a pixel reset, before the synchronous reset would act. The reset guards setup and hold at the macro pins.
+     - Known weakness. The netlist check ``make check-macro-reset`` covers the pins (S1).
+   * - ``coef_cdc`` takes a request without first seeing it low
+     - None at 100 MHz ``hclk``. The fabric drops the request within 30 ns of ``pix_rst_n`` falling, and the pixel side samples it at least 48 ns after the fall. With ``hclk`` at 25 ns or slower, the ``pixreset`` checks catch the replayed command in a bench copy that was not kept.
+     - Known weakness.
+   * - ``dropped`` uses the inverted request
+     - CMD_DROP and ``irq`` rise one ``hclk`` cycle later. BUSY falls at the same edge as before.
+     - Known weakness. The interface gives no bound on when CMD_DROP is set.

@@ -1323,6 +1323,68 @@ module jimenor_rce_tb;
     check_flags(1'b0, "in_eof error");
     if (u_board.frames_done != 13)
       fail($sformatf("restart: %0d frames out, expected 13", u_board.frames_done));
+
+    // Markers count only with in_valid. A beat that waits inside the block
+    // keeps its own markers while the idle port shows all three set.
+    u_source.gap_percent = 0;
+    u_sink.stall_percent = 0;
+    u_source.markers_when_idle = 1'b1;
+    configure(16, 8, 1'b0);
+    a = plan_frame(16, 8, PATTERN_RANDOM);
+    b = plan_frame(16, 8, PATTERN_GRADIENT);
+    need_plan(a, 8);
+    need_plan(b, 8);
+    load_needed(WORD_MIXED);
+
+    // an in_sof that waits for ENABLE
+    u_source.pause_after = u_source.sent + 1;
+    send_whole(a);
+    wait_paused("in_sof before ENABLE");
+    config_write(REG_CTRL, 1);
+    wait_ready("in_sof after ENABLE");
+    drain(20000, "in_sof held over an idle port");
+
+    // the first beat of line 6, which waits for a free store while the output is held
+    u_sink.force_low = 1'b1;
+    u_source.pause_after = u_source.sent + 6 * 16 + 1;
+    send_whole(b);
+    wait_paused("first beat of a line without a free store");
+    u_sink.force_low = 1'b0;
+    wait_ready("first beat of a line after a store was freed");
+    drain(20000, "first beat of a line held over an idle port");
+    u_source.markers_when_idle = 1'b0;
+    if (u_board.frames_done != 15)
+      fail($sformatf("restart: %0d frames out, expected 15", u_board.frames_done));
+    check_flags(1'b0, "markers on an idle port");
+  endtask
+
+  // The source has sent its last beat before the pause, and the block holds it.
+  task automatic wait_paused(string what);
+    int waited;
+    waited = 0;
+    while (u_source.sent < u_source.pause_after && waited < 20000) begin
+      @(posedge pix_clk);
+      waited++;
+    end
+    wait_pix(40);
+    if (u_source.sent != u_source.pause_after)
+      fail($sformatf("%s: %0d beats sent, expected %0d", what, u_source.sent, u_source.pause_after));
+    if (in_ready !== 1'b0)
+      fail($sformatf("%s: in_ready is %b while the beat waits", what, in_ready));
+  endtask
+
+  // The held beat has moved on, then the source goes on.
+  task automatic wait_ready(string what);
+    int waited;
+    waited = 0;
+    while (in_ready !== 1'b1 && waited < 20000) begin
+      @(posedge pix_clk);
+      waited++;
+    end
+    if (in_ready !== 1'b1)
+      fail($sformatf("%s: in_ready still 0 after %0d cycles", what, waited));
+    wait_pix(4);
+    u_source.pause_after = -1;
   endtask
 
   // ---------------------------------------------------------------------------

@@ -27,6 +27,14 @@ module rce_pixel_source (
   longint sent = 0;
   int idle_left = 0;
 
+  // An idle port shows noise, or with markers_when_idle every marker set. The
+  // noise has its own generator so that it leaves the run's random draws alone.
+  bit markers_when_idle = 1'b0;
+  logic [31:0] noise = 32'h9E37_79B9;
+
+  // with pause_after at 0 or above, the port goes idle once that many beats are sent
+  longint pause_after = -1;
+
   initial begin
     in_valid = 1'b0;
     in_data = '0;
@@ -54,6 +62,9 @@ module rce_pixel_source (
       idle = 1'b0;
     end
 
+    if (pause_after >= 0 && sent >= pause_after)
+      idle = 1'b1;
+
     if (beats.size() > 0 && !idle && !hold_all && !(beats[0].sof && hold_sof)) begin
       in_valid <= 1'b1;
       in_data <= beats[0].data;
@@ -61,7 +72,14 @@ module rce_pixel_source (
       in_eol <= beats[0].eol;
       in_eof <= beats[0].eof;
     end else begin
+      noise = noise ^ (noise << 13);
+      noise = noise ^ (noise >> 17);
+      noise = noise ^ (noise << 5);
       in_valid <= 1'b0;
+      in_data <= noise[29:0];
+      in_sof <= markers_when_idle | noise[31];
+      in_eol <= markers_when_idle | noise[30];
+      in_eof <= markers_when_idle | noise[29];
     end
   end
 

@@ -3,13 +3,14 @@
 # design.json; "tb/run.sh sim" runs them in the simulator whose wrapper BENCH_SIM
 # names, called as: WRAPPER TOP ARGUMENT_FILE LOG, where the argument file holds
 # the sources and the run's plusargs. Runs can be given as arguments instead,
-# for example tb/run.sh verilator "+test=regs".
+# for example tb/run.sh verilator "+test=regs". BENCH_OUT moves the build
+# folder away from build/bench.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 mode=${1:-verilator}
 shift || true
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
