@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record beside this file. Figures are at the slow corner (1.08 V, 125 C) in ``func`` for setup and at the fast corner (1.32 V, -40 C) for hold, with 5% derates and the specification's uncertainty, unless the record says otherwise. Slacks before the clock tree use ideal clocks and estimated wires, so they are estimates.
+Each run that decided something has a record beside this file. ``signoff.csv`` holds the main figures of the last sign-off run, written by the sign-off command with ``--record``; its ``record`` check holds later runs to them within 2%. Figures are at the slow corner (1.08 V, 125 C) in ``func`` for setup and at the fast corner (1.32 V, -40 C) for hold, with 5% derates and the specification's uncertainty, unless the record says otherwise. Slacks before the clock tree use ideal clocks and estimated wires, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -56,3 +56,13 @@ Each run that decided something has a record beside this file. Figures are at th
      -
      -
      -
+   * - `r05 <r05_signoff.rst>`_ whole sign-off run
+     - ``d385401``
+     - sign-off of the r03 layout, every check passed but ``record``
+     - +0.064
+     - 0
+     - +0.062
+     -
+     - 0 (DRC deck)
+     - 81,140
+     - 1,118,256
