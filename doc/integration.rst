@@ -41,12 +41,12 @@ The block is a rectangle of about 1.6:1 that fits the 7 mm2 that the chip floorp
 Power
 -----
 
-The block has one supply, VDD and VSS, on vertical TopMetal1 straps that end in block pins along the full height. The chip grid must connect to every strap from TopMetal2. The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are both tied to VDD inside the block. The static IR drop limit of 3% per rail is the block's share, measured from its TopMetal1 pins, so the chip's own drop down to those pins comes on top.
+The block has one supply, VDD and VSS, on vertical TopMetal1 straps that end in block pins along the full height. The chip grid must connect to every strap from TopMetal2. The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are both tied to VDD inside the block. The static IR drop limit of 3% per rail is the block's share, measured from its TopMetal1 pins, so the chip's own drop down to those pins comes on top. In the sign-off run r05 the workload (960x20 frames at 8.0 ns with a coefficient write every 64 cycles) drew 161 mW at the typical corner, 57 mW of it in the SRAMs, and the static drop was 0.10% on VDD and 0.13% on VSS.
 
 Clocks and resets
 -----------------
 
-``pix_clk`` (8.0 ns) and ``hclk`` (10.0 ns) are asynchronous to each other. The insertion delay of ``pix_clk`` inside the block is at most 3.0 ns, because the scaler and the timing controller register our ports off the same chip tree. The port budgets (3.2 ns on the pixel input, 3.6 ns on the pixel output, 5.0 ns on AHB-Lite) count from the mean clock arrival at our port registers.
+``pix_clk`` (8.0 ns) and ``hclk`` (10.0 ns) are asynchronous to each other. The insertion delay of ``pix_clk`` inside the block is at most 3.0 ns, because the scaler and the timing controller register our ports off the same chip tree. The routed block has a mean ``pix_clk`` arrival of 2.09 ns at its port registers at the slow corner, and ``hclk`` 1.06 ns (r05). The port budgets (3.2 ns on the pixel input, 3.6 ns on the pixel output, 5.0 ns on AHB-Lite) count from the mean clock arrival at our port registers.
 
 ``pix_rst_n`` and ``hresetn`` may be asserted at any time. ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite requires, and ``pix_rst_n`` may be released at any time. Their minimum lengths are in the interface document. After reset, software programs ``WIDTH``, ``HEIGHT`` and the coefficient memories, then sets ``CTRL.ENABLE``. The coefficient memories keep their contents across a pixel reset but not across power-down.
 
