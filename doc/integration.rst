@@ -41,7 +41,7 @@ The block is a rectangle of about 1.6:1 that fits the 7 mm2 that the chip floorp
 Power
 -----
 
-The block has one supply, VDD and VSS, on vertical TopMetal1 straps that end in block pins along the full height. The chip grid must connect to every strap from TopMetal2. The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are both tied to VDD inside the block. The static IR drop limit of 3% per rail is the block's share, measured from its TopMetal1 pins, so the chip's own drop down to those pins comes on top. In the sign-off run r05 the workload (960x20 frames at 8.0 ns with a coefficient write every 64 cycles) drew 161 mW at the typical corner, 57 mW of it in the SRAMs, and the static drop was 0.10% on VDD and 0.13% on VSS.
+The block has one supply, VDD and VSS, on vertical TopMetal1 straps that end in block pins along the full height. The chip grid must connect to every strap from TopMetal2. The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are both tied to VDD inside the block. The static IR drop limit of 3% per rail is the block's share, measured from its TopMetal1 pins, so the chip's own drop down to those pins comes on top. In the sign-off run r05 the workload (one 960x20 frame at 8.0 ns with a coefficient write every 64 cycles) drew 161 mW at the typical corner, 57 mW of it in the SRAMs, and the static drop was 0.10% on VDD and 0.13% on VSS.
 
 Clocks and resets
 -----------------
