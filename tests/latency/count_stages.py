@@ -19,38 +19,18 @@ SRAM_INPUT_PINS = {"A_ADDR", "A_DIN", "A_REN", "A_WEN", "A_MEN", "A_BM"}
 
 
 class BusNetlist(Netlist):
-    """Keeps every bit of a bus connection, which the scan tracer drops."""
+    """Keeps every bit of a bus connection, and the SRAM's read data as outputs."""
 
-    def instance(self, cell):
-        name = self.take()[1]
-        self.take("(")
-        connections = {}
-        while self.peek()[1] != ")":
-            self.take(".")
-            pin = self.take()[1]
-            self.take("(")
-            nets = self.expression() if self.peek()[1] != ")" else []
-            self.take(")")
-            connections[pin] = nets
-            if self.peek()[1] == ",":
-                self.take()
-        self.take(")")
-        self.take(";")
-        self.cells[name] = cell
-        self.pins[name] = connections
-        for pin, nets in connections.items():
-            output = pin in OUTPUT_PINS or (cell == SRAM and pin == "A_DOUT")
-            for net in nets:
-                if net is None:
-                    continue
-                if output:
-                    self.drivers[net] = (name, pin)
-                else:
-                    self.loads[net].append((name, pin))
+    buses = True
+
+    def is_output(self, cell, pin):
+        return pin in OUTPUT_PINS or (cell == SRAM and pin == "A_DOUT")
 
     def outputs(self, instance):
+        cell = self.cells[instance]
         for pin, nets in self.pins[instance].items():
-            if pin in OUTPUT_PINS or (self.cells[instance] == SRAM and pin == "A_DOUT"):
+            if self.is_output(cell, pin):
+                # an assign keeps plain nets
                 yield from (net for net in (nets if isinstance(nets, list) else [nets]) if net)
 
 

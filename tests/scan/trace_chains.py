@@ -163,23 +163,34 @@ class Netlist:
             self.take(".")
             pin = self.take()[1]
             self.take("(")
-            nets = self.expression() if self.peek()[1] != ")" else [None]
+            connections[pin] = self.expression() if self.peek()[1] != ")" else [None]
             self.take(")")
-            if len(nets) == 1:
-                connections[pin] = nets[0]
             if self.peek()[1] == ",":
                 self.take()
         self.take(")")
         self.take(";")
         self.cells[name] = cell
-        self.pins[name] = connections
-        for pin, net in connections.items():
-            if net is None:
+        self.pins[name] = {}
+        for pin, nets in connections.items():
+            if not self.keeps(nets):
                 continue
-            if pin in OUTPUT_PINS:
-                self.drivers[net] = (name, pin)
-            else:
-                self.loads[net].append((name, pin))
+            self.pins[name][pin] = nets if self.buses else nets[0]
+            for net in nets:
+                if net is None:
+                    continue
+                if self.is_output(cell, pin):
+                    self.drivers[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+
+    # Scan tracing needs single-bit pins alone; a subclass may keep buses.
+    buses = False
+
+    def keeps(self, nets):
+        return self.buses or len(nets) == 1
+
+    def is_output(self, cell, pin):
+        return pin in OUTPUT_PINS
 
 
 def clock_of(netlist, net):
