@@ -66,3 +66,13 @@ Each run that decided something has a record beside this file. ``signoff.csv`` h
      - 0 (DRC deck)
      - 81,140
      - 1,118,256
+   * - `r06 <r06_make_signoff.rst>`_ make signoff
+     - ``7b90ac3``
+     - own scripts and whole sign-off run, SIGNOFF PASS
+     - +0.064
+     - 0
+     - +0.062
+     -
+     - 0 (DRC deck)
+     - 81,140
+     - 1,118,256
