@@ -62,7 +62,7 @@ Each run that decided something has a record beside this file. ``signoff.csv`` h
      - +0.064
      - 0
      - +0.062
-     -
+     - layout of r03
      - 0 (DRC deck)
      - 81,140
      - 1,118,256
@@ -72,7 +72,7 @@ Each run that decided something has a record beside this file. ``signoff.csv`` h
      - +0.064
      - 0
      - +0.062
-     -
+     - layout of r03
      - 0 (DRC deck)
      - 81,140
      - 1,118,256
