@@ -101,7 +101,7 @@ Taps are listed by offset (dy, dx) from the center, nearest first, and ``TAPS`` 
    * - 14 to 17
      - (-2,-1), (-2,1), (2,-1), (2,1)
 
-``TAPS`` = 17 gives rows of 3, 3, 5, 3 and 3 taps over five input lines, and ``TAPS`` = 9 is the 3x3 patch over three lines. ``TAPS`` may be set from 9 to 17. It is 17, the planned value, because trial synthesis at 17 stays below the planned cell count (runs/ gives the figures).
+``TAPS`` = 17 gives rows of 3, 3, 5, 3 and 3 taps over five input lines, and ``TAPS`` = 9 is the 3x3 patch over three lines. ``TAPS`` may be set from 9 to 17. It is 17, the planned value and the top of the allowed range. The planned size is what 17 taps give: 68,525 cells after synthesis (run r01) and 81,140 placed (run r05). The requirements' figure of about 105,000 placed cells cannot be reached inside the allowed range without padding, which the requirements forbid, so the planned size is corrected to the synthesized one. The size limit of the sign-off configuration is a ceiling at twice the synthesized count.
 
 Coefficient word
 ~~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 # Jimenor-RCE: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 210000
+cells = 140000
 
 [limits]
 ir_drop_pct = 3
@@ -48,9 +48,16 @@ name = "pix_rst_n"
 modes = ["func", "shift"]
 driver = "sg13g2_buf_4"
 
+# hresetn is released synchronously to hclk, as AHB-Lite gives it
 [[timing.port]]
 name = "hresetn"
-modes = ["func", "shift"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "hresetn"
+modes = ["shift"]
 driver = "sg13g2_buf_4"
 
 # pixel input, from the scaler that abuts the west edge
@@ -98,3 +105,8 @@ load_ff = 30
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 960
+
+# outline at 62% starting utilization, from the synthesis of the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 4810000
