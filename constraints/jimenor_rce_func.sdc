@@ -111,8 +111,8 @@ set_max_delay -ignore_clock_latency 8.0 -from [get_ports pix_rst_n]
 # pix_rst_n: asynchronous, so there is no removal relation at the port.
 set_false_path -hold -from [get_ports pix_rst_n]
 
-# hresetn is asserted asynchronously and released through the fabric reset
-# synchronizer, so only its delay to the clear pins is bounded.
-set_max_delay -ignore_clock_latency 8.0 -from [get_ports hresetn]
-# hresetn: asynchronous, so there is no removal relation at the port.
-set_false_path -hold -from [get_ports hresetn]
+# hresetn is released synchronously to hclk, as AHB-Lite gives it, and the
+# address-phase registers take it straight from the port. It has the bus
+# input budget, so recovery and removal are timed at its clear pins.
+set_input_delay {*}$fabric_clock -max 5.0 [get_ports hresetn]
+set_input_delay {*}$fabric_clock -min 0.0 [get_ports hresetn]

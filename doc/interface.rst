@@ -207,7 +207,7 @@ Registers
      - ``COEF_RDATAn`` (n = 0 to 11)
      - RO
      - none
-     - bits 32n + 31 to 32n of the word returned by the last read command
+     - bits 32n + 31 to 32n of the word returned by the last read command that completed
 
 Unused bits read 0 and ignore writes. Word bits 383 to 374 (``COEF_WDATA11`` and ``COEF_RDATA11`` bits 31 to 22) always read 0. Registers without a reset keep their value through both resets, and read an undefined value until written.
 
@@ -225,7 +225,7 @@ An ``in_sof`` beat taken at least 200 ns after the data phase of such a write en
 Coefficient port
 ~~~~~~~~~~~~~~~~
 
-Software writes the 384-bit word into ``COEF_WDATA0`` to ``COEF_WDATA11``, the address into ``COEF_ADDR``, and 1 into ``COEF_CMD``. The command writes the whole word into all six coefficient memories at that address on one ``pix_clk`` edge, so the word changes at once. A read command (2 into ``COEF_CMD``) reads the word at ``COEF_ADDR`` into ``COEF_RDATA0`` to ``COEF_RDATA11``.
+Software writes the 384-bit word into ``COEF_WDATA0`` to ``COEF_WDATA11``, the address into ``COEF_ADDR``, and 1 into ``COEF_CMD``. The command writes the whole word into all six coefficient memories at that address on one ``pix_clk`` edge, so the word changes at once. A read command (2 into ``COEF_CMD``) reads the word at ``COEF_ADDR``. The pixel side holds the word until the acknowledge has crossed, and the fabric side loads it into ``COEF_RDATA0`` to ``COEF_RDATA11``, which are ``hclk`` registers, in the cycle in which the command completes. A dropped read leaves them unchanged. A read of ``COEF_RDATAn`` once BUSY is 0 completes with no wait state.
 
 The write to ``COEF_CMD`` completes after its one wait state and sets STATUS.BUSY. Every access to the coefficient port while BUSY is 1, reads of ``COEF_CMD`` included, waits until BUSY falls, so the staging word, the address and the read data never change under a command in flight. A command takes about 10 ``hclk`` cycles. The wait is bounded because a command never waits on the pixel pipeline.
 
@@ -247,7 +247,7 @@ Configuration writes during frames
    A frame uses the W and H that it took at its ``in_sof`` until its last output beat. A change never affects a frame that has already started, on the input or the output side.
 
 Pixel reset against a command
-   A command whose acknowledge has not reached the fabric side when ``pix_rst_n`` falls is dropped by the fabric side, and STATUS.CMD_DROP is set. A command already acknowledged is complete and sets no flag, although BUSY stays 1 until the acknowledge has fallen. Whether its memory write took place is not defined, but a word is never written in part. A waiting coefficient-port access gets ERROR. A dropped command is never performed after the pixel reset ends.
+   A command whose acknowledge has not reached the fabric side when ``pix_rst_n`` falls is dropped by the fabric side, and STATUS.CMD_DROP is set on the ``hclk`` edge after the one on which STATUS.PIX_RESET rises. A STATUS read whose data phase is the first to show PIX_RESET at 1 therefore still shows CMD_DROP at 0, the read one cycle later shows it at 1, and ``irq`` follows one edge after that. A command already acknowledged is complete and sets no flag, although BUSY stays 1 until the acknowledge has fallen. Whether its memory write took place is not defined, but a word is never written in part. A waiting coefficient-port access gets ERROR. A dropped command is never performed after the pixel reset ends.
 
 Fabric reset against a command
    The staging word, ``COEF_ADDR`` and the command code have no reset. A command that the pixel side has already taken is completed with those held values. A command that it has not yet taken is either completed in full or not performed.

@@ -25,6 +25,7 @@ module ahb_regs
   output logic [1:0]            cmd,
   input  logic                  busy,
   input  logic                  done,
+  input  logic                  read_done,
   input  logic                  dropped,
   input  logic                  pix_reset,
   output logic                  reg_enable,
@@ -337,6 +338,7 @@ module ahb_regs
     localparam int SIZE = (COEF_BITS - LOW < 32) ? COEF_BITS - LOW : 32;
 
     logic [SIZE-1:0] stage_q;
+    logic [SIZE-1:0] result_q;
 
     always_ff @(posedge hclk) begin
       if (write_act & stage_pick[n]) begin
@@ -344,9 +346,18 @@ module ahb_regs
       end
     end
 
+    // The pixel side holds the read word from before its acknowledge until
+    // the next command, so it is taken here when the acknowledge is seen and
+    // ahb_hrdata leaves from hclk registers only.
+    always_ff @(posedge hclk) begin
+      if (read_done) begin
+        result_q <= coef_rdata[LOW +: SIZE];
+      end
+    end
+
     assign coef_wdata[LOW +: SIZE] = stage_q;
     assign stage_read[n] = 32'(stage_q);
-    assign result_read[n] = 32'(coef_rdata[LOW +: SIZE]);
+    assign result_read[n] = 32'(result_q);
   end
 
   // read data

@@ -17,6 +17,7 @@ module coef_cdc
   input  logic [1:0]        cmd,
   output logic              busy,
   output logic              done,
+  output logic              read_done,
   output logic              dropped,
   output logic              pix_reset,
   input  logic              reg_enable,
@@ -89,6 +90,7 @@ module coef_cdc
   end
 
   assign done = request & ack_seen;
+  assign read_done = done & (code == CMD_READ);
   assign dropped = request & ~ack_seen & pix_reset;
 
   // pixel side of the handshake

@@ -106,6 +106,7 @@ module jimenor_rce
   logic [1:0]             h_cmd;
   logic                   h_busy;
   logic                   h_done;
+  logic                   h_read_done;
   logic                   h_dropped;
   logic                   h_pix_reset;
   logic [COEF_BITS-1:0]   coef_wdata;
@@ -330,6 +331,7 @@ module jimenor_rce
     .cmd           (h_cmd),
     .busy          (h_busy),
     .done          (h_done),
+    .read_done     (h_read_done),
     .dropped       (h_dropped),
     .pix_reset     (h_pix_reset),
     .reg_enable    (reg_enable),
@@ -352,6 +354,7 @@ module jimenor_rce
     .cmd          (h_cmd),
     .busy         (h_busy),
     .done         (h_done),
+    .read_done    (h_read_done),
     .dropped      (h_dropped),
     .pix_reset    (h_pix_reset),
     .reg_enable   (reg_enable),

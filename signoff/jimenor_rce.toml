@@ -105,13 +105,13 @@ from = ["u_ahb_regs.reg_width", "u_ahb_regs.reg_height", "u_ahb_regs.reg_enable"
 reason = "configuration word, command code, staging word and address are held while the request is up, and the pixel side uses them only after the synchronized request"
 
 [[crossing]]
-scheme = "other"
+scheme = "qualified"
 from = ["u_coef_bank.g_mem[*].g_bank[*].read_q"]
-to = ["ahb_hrdata"]
-reason = "read data is loaded before the acknowledge rises and held until the next read command; a COEF_RDATA read waits while BUSY is 1, so the data is stable several hclk cycles before it is driven"
+to = ["u_ahb_regs.g_word[*].result_q"]
+reason = "the read word is loaded at the pixel edge that raises the acknowledge and held until the next command, and the fabric side loads it into COEF_RDATA when it sees the synchronized acknowledge, two hclk edges or more later"
 
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
 to = ["u_ahb_regs.*"]
-reason = "AHB-Lite releases hresetn synchronously to hclk; it clears the address-phase registers straight from the port, so that a transfer in the first cycle after the release is taken, and its delay to them is bounded by the constraints"
+reason = "AHB-Lite releases hresetn synchronously to hclk, and it clears the address-phase registers straight from the port so that a transfer in the first cycle after the release is taken. In func it has the bus input budget on hclk, so recovery and removal at these registers are timed"
