@@ -129,6 +129,21 @@ check_route: $(CHECK_DB)
 	grep -E '^(FAIL|PASS|PENDING|INFO)' $(FLOW_DIR)/check_route.log; \
 	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(FLOW_DIR)/check_route.log; then echo "FAIL check_route stopped, see $(FLOW_DIR)/check_route.log"; fi; exit $$status
 
+# Congestion maps of the global routes, the first routes and those left
+# after repair. They are drawn on the DEF of the global routes, because the
+# route stage writes it even when it stops on overflow. Both maps are tried
+# even when one fails.
+CONGESTION_DEF ?= $(FLOW_DIR)/global_route.def
+congestion_map = klayout -zz -r flow/congestion_map.py -rd def=$(CONGESTION_DEF)
+.PHONY: congestion-maps
+congestion-maps:
+	@status=0; \
+	$(congestion_map) -rd report=$(REPORTS_DIR)/route_congestion.rpt -rd out=$(REPORTS_DIR)/congestion_first.png \
+	  -rd title='first global routes: {edges} edges short by {short} tracks' || status=1; \
+	$(congestion_map) -rd report=$(REPORTS_DIR)/route_congestion_final.rpt -rd out=$(REPORTS_DIR)/congestion_final.png \
+	  -rd title='global routes after repair: {edges} edges short by {short} tracks' || status=1; \
+	exit $$status
+
 # own checks on netlists
 include tests/checks.mk
 -include tools/equiv.mk
