@@ -100,6 +100,86 @@ A second review of the plan found the cases below. Each held for the plan as it 
      - A frame closed before its first complete line is discarded. It sets SOF_ERR and produces no output beat.
      - ``restart``
 
+Coefficient read path after the freeze
+--------------------------------------
+
+The read path was changed after the RTL freeze so that ``ahb_hrdata`` leaves from ``hclk`` registers only (``COEF_RDATAn`` is now an ``hclk`` copy of the pixel side's read register). Readers who had only the requirements and the changed sections of the specification and the interface document reviewed it twice, the second time after the text had been revised for the first reading's findings. Each finding was then checked against the RTL. Most were gaps in the text, which now states the outcome, and none needed a further RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Answer
+     - Covered by
+   * - C1
+     - The text does not limit the load and the copy to read commands, so a write command or a configuration transfer could overwrite ``COEF_RDATAn``.
+     - high
+     - Text. The pixel side loads its read register only in the second slot of a read command, and the copy is enabled only when the command code held in ``coef_cdc`` is a read.
+     - ``regs``
+   * - C2
+     - The text does not say whether the pixel side's read register is reset, so a pixel reset while the acknowledge crosses could corrupt the word that is copied.
+     - high
+     - Text. The read register has no reset and changes only on its load enable, which comes from a register that takes the pixel reset synchronously. The interface's reset table lists it under what ``pix_rst_n`` keeps.
+     - ``pixreset``
+   * - C3
+     - The drop rule depends on when ``pix_rst_n`` falls, which the fabric side cannot see, and gives no priority when the acknowledge and the pixel-reset status arrive together.
+     - medium
+     - Text. The outcome is decided on ``hclk``: a command is complete if its synchronized acknowledge arrives no later than STATUS.PIX_RESET, and the acknowledge wins a tie.
+     - ``pixreset``
+   * - C4
+     - After a drop, the text does not say when BUSY falls or when a waiting access gets ERROR.
+     - medium
+     - Text. CMD_DROP is set one edge after PIX_RESET rises and BUSY falls one edge later. A waiting access gets ERROR once PIX_RESET is 1, always before BUSY falls for a dropped command.
+     - ``pixreset``
+   * - C5
+     - A ``COEF_RDATAn`` read with BUSY at 0 during a pixel reset was said both to get ERROR and to complete with no wait state.
+     - medium
+     - Text. It completes with no wait state unless PIX_RESET is 1, when it gets ERROR like every coefficient-port access. The design was not changed.
+     - ``regs``
+   * - C6
+     - A load of ``COEF_RDATA0`` right behind the ``COEF_CMD`` write could read the old word if the wait were decided from BUSY alone.
+     - medium
+     - Text. The access waits, because the hold also counts the command that starts on its address edge.
+     - ``regs``
+   * - C7
+     - A pixel reset at the edge that loads the read register could leave a mixed word behind a runt acknowledge that the synchronizer still catches.
+     - medium
+     - No fault. The load enable and the SRAM's output are both synchronous at that edge, so the word is whole, and a runt acknowledge gives a complete read with the right word.
+     - reasoning only
+   * - C8
+     - The 374-bit crossing has no stated bound, and the copy could be enabled from the synchronizer's first stage.
+     - medium
+     - No fault. The copy is enabled from the second stage, and the crossing is bounded by the 8.0 ns maximum delay from ``pix_clk`` to ``hclk``. The crossing list gives the read register as held data.
+     - sign-off ``crossings``, ``slack``
+   * - C9
+     - The fan-in of the macro-pin registers takes the pixel reset asynchronously, so an enable could go metastable at a macro pin.
+     - medium
+     - No fault. One register stage without reset (``cmd_valid``) lies between that fan-in and the pin registers, so any metastable value has a full cycle to settle before it reaches a pin register.
+     - reasoning only
+   * - C10
+     - With both resets asserted and ``hresetn`` released first, PIX_RESET could read 0 while the pixel side is still in reset.
+     - medium
+     - No fault. The pixel-reset status takes no ``hresetn`` and follows ``pix_rst_n`` alone, and ``hresetn`` lasts 8 ``hclk`` cycles with both clocks running, so the status reads 1 when the fabric reset ends.
+     - ``minreset``
+   * - C11
+     - ``hresetn`` falling in the cycle of the copy can load ``COEF_RDATAn`` in part.
+     - low
+     - Known limit, stated in the interface: the copy's enable is cleared asynchronously, so ``COEF_RDATAn`` is undefined after a fabric reset that falls in that cycle.
+     - not tested
+   * - C12
+     - A write of 1 to CMD_DROP in the cycle that sets it has no stated outcome.
+     - low
+     - Text. The set wins.
+     - not tested
+   * - C13
+     - The time a command takes is given only as about 10 ``hclk`` cycles.
+     - low
+     - Text. The interface gives the bound of 24 ``hclk`` cycles at the nominal clocks, which the bench checks.
+     - ``regs``
+
 Surviving mutants
 -----------------
 

@@ -177,7 +177,7 @@ Registers
      - ``STATUS``
      - RW1C, RO
      - 0
-     - [0] EOL_ERR, [1] EOF_ERR, [2] SOF_ERR, [3] CMD_DROP, sticky, cleared by writing 1; [8] BUSY and [9] PIX_RESET, read-only
+     - [0] EOL_ERR, [1] EOF_ERR, [2] SOF_ERR, [3] CMD_DROP, sticky, cleared by writing 1 (a flag set in the same cycle stays set); [8] BUSY and [9] PIX_RESET, read-only
    * - 0x010
      - ``IRQ_EN``
      - RW
@@ -225,9 +225,9 @@ An ``in_sof`` beat taken at least 200 ns after the data phase of such a write en
 Coefficient port
 ~~~~~~~~~~~~~~~~
 
-Software writes the 384-bit word into ``COEF_WDATA0`` to ``COEF_WDATA11``, the address into ``COEF_ADDR``, and 1 into ``COEF_CMD``. The command writes the whole word into all six coefficient memories at that address on one ``pix_clk`` edge, so the word changes at once. A read command (2 into ``COEF_CMD``) reads the word at ``COEF_ADDR``. The pixel side holds the word until the acknowledge has crossed, and the fabric side loads it into ``COEF_RDATA0`` to ``COEF_RDATA11``, which are ``hclk`` registers, in the cycle in which the command completes. A dropped read leaves them unchanged. A read of ``COEF_RDATAn`` once BUSY is 0 completes with no wait state.
+Software writes the 384-bit word into ``COEF_WDATA0`` to ``COEF_WDATA11``, the address into ``COEF_ADDR``, and 1 into ``COEF_CMD``. The command writes the whole word into all six coefficient memories at that address on one ``pix_clk`` edge, so the word changes at once. A read command (2 into ``COEF_CMD``) reads the word at ``COEF_ADDR``. The pixel side loads it into its read register, which has no reset, on the edge that raises the acknowledge, and only for a read command. The fabric side copies it into ``COEF_RDATA0`` to ``COEF_RDATA11``, ``hclk`` registers without a reset, in the cycle in which a read command completes. A write command, a configuration transfer, a dropped read and a read cut short by ``hresetn`` leave them unchanged, but a fabric reset that falls in the very cycle of the copy leaves them undefined. A read of ``COEF_RDATAn`` completes with no wait state once BUSY is 0, unless STATUS.PIX_RESET is 1, when it gets ERROR like every coefficient-port access.
 
-The write to ``COEF_CMD`` completes after its one wait state and sets STATUS.BUSY. Every access to the coefficient port while BUSY is 1, reads of ``COEF_CMD`` included, waits until BUSY falls, so the staging word, the address and the read data never change under a command in flight. A command takes about 10 ``hclk`` cycles. The wait is bounded because a command never waits on the pixel pipeline.
+The write to ``COEF_CMD`` completes after its one wait state and sets STATUS.BUSY. Every access to the coefficient port while BUSY is 1, reads of ``COEF_CMD`` included, waits until BUSY falls, so the staging word, the address and the read data never change under a command in flight. This includes an access whose address phase ends on the edge on which the ``COEF_CMD`` write completes, although BUSY reads 1 only from the next cycle. With the clocks at 8 and 10 ns, a command keeps BUSY at 1 for at most 24 ``hclk`` cycles. The wait is bounded because a command never waits on the pixel pipeline.
 
 A write command stalls the pixel pipeline for one ``pix_clk`` cycle and a read command for two. With ``out_ready`` at 1, each write command therefore delays the output by exactly one cycle and each read command by two.
 
@@ -247,7 +247,9 @@ Configuration writes during frames
    A frame uses the W and H that it took at its ``in_sof`` until its last output beat. A change never affects a frame that has already started, on the input or the output side.
 
 Pixel reset against a command
-   A command whose acknowledge has not reached the fabric side when ``pix_rst_n`` falls is dropped by the fabric side, and STATUS.CMD_DROP is set on the ``hclk`` edge after the one on which STATUS.PIX_RESET rises. A STATUS read whose data phase is the first to show PIX_RESET at 1 therefore still shows CMD_DROP at 0, the read one cycle later shows it at 1, and ``irq`` follows one edge after that. A command already acknowledged is complete and sets no flag, although BUSY stays 1 until the acknowledge has fallen. Whether its memory write took place is not defined, but a word is never written in part. A waiting coefficient-port access gets ERROR. A dropped command is never performed after the pixel reset ends.
+   The fabric side decides on ``hclk``. A command is complete if its synchronized acknowledge arrives before STATUS.PIX_RESET rises, or in the same cycle, and is dropped otherwise. The pixel reset clears the acknowledge while it crosses, so a command acknowledged up to about three ``hclk`` cycles before ``pix_rst_n`` falls can end either way, and software sees which from CMD_DROP and, for a read, from ``COEF_RDATAn``.
+
+   A dropped command sets STATUS.CMD_DROP on the ``hclk`` edge after the one on which STATUS.PIX_RESET rises, and BUSY falls one edge later. A STATUS read whose data phase is the first to show PIX_RESET at 1 therefore still shows CMD_DROP at 0, the read one cycle later shows it at 1, and ``irq`` follows one edge after that. A complete command sets no flag, although BUSY stays 1 until the acknowledge has fallen. Whether the memory write of a dropped write command took place is not defined, but a word is never written in part. A coefficient-port access waiting on BUSY gets ERROR once PIX_RESET is 1, which for a dropped command is always before BUSY falls. For a complete command BUSY can fall first, and the access then completes OKAY. A dropped command is never performed after the pixel reset ends.
 
 Fabric reset against a command
    The staging word, ``COEF_ADDR`` and the command code have no reset. A command that the pixel side has already taken is completed with those held values. A command that it has not yet taken is either completed in full or not performed.
@@ -268,7 +270,7 @@ Resets
    * - ``pix_rst_n``
      - 4 ``pix_clk`` cycles, ``pix_clk`` running
      - every frame in flight, line stores, pipeline, output buffer, the pixel copy of the configuration (ENABLE 0, 960, 540)
-     - coefficient memories, all fabric registers
+     - coefficient memories, the coefficient port's read register, all fabric registers
    * - ``hresetn``
      - 8 ``hclk`` cycles, both clocks running
      - fabric registers with a reset value, the command handshake on the fabric side, BUSY

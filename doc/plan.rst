@@ -253,7 +253,7 @@ The clocks are asynchronous. Every signal between them is a 2-flop synchronizer,
      - held while the request is up, qualified by the synchronized request
    * - read data
      - pix to hclk
-     - held from the acknowledge until the next command, loaded into the ``hclk`` registers ``COEF_RDATAn`` by the synchronized acknowledge
+     - read commands only: held from the acknowledge until the next command, copied into the ``hclk`` registers ``COEF_RDATAn`` by the synchronized acknowledge
    * - marker error events
      - pix to hclk
      - one toggle per flag, ``sync_2ff``
@@ -263,7 +263,7 @@ The clocks are asynchronous. Every signal between them is a 2-flop synchronizer,
 
 The handshake is four-phase: the fabric side raises the request, the pixel side performs the command and raises the acknowledge, the fabric side drops the request, and the pixel side drops the acknowledge. The fabric side is busy until it has seen the acknowledge fall, so a new request never meets an old acknowledge. The pixel side takes a request only after it has seen the request at 0 since its own reset ended, counting only once both stages of its synchronizer have refilled, so a request from before a pixel reset is never replayed.
 
-The read word crosses as held data. The pixel side loads its read register at the edge that raises the acknowledge and keeps it until the next command. The fabric side copies it into ``COEF_RDATAn`` in the cycle in which it sees the synchronized acknowledge, at least two ``hclk`` edges later, so ``ahb_hrdata`` is driven from ``hclk`` registers only and the block's timing views have no arc from ``pix_clk`` to an AHB-Lite port. The copy costs 374 flops.
+The read word crosses as held data. For a read command only, the pixel side loads its read register, which has no reset, at the edge that raises the acknowledge and keeps it until the next read. The fabric side copies it into ``COEF_RDATAn`` in the cycle in which the second stage of its synchronizer shows the acknowledge of a read, at least two ``hclk`` edges later, and the path is bounded by the 8.0 ns crossing delay, so ``ahb_hrdata`` is driven from ``hclk`` registers only and the block's timing views have no arc from ``pix_clk`` to an AHB-Lite port. The copy costs 374 flops.
 
 The pixel-reset status is caught asynchronously by a ``reset_sync`` on ``hclk`` whose clear is ``pix_rst_n``, then passed through a further ``sync_2ff``, so that both of its edges reach the request and bus logic synchronously. While the status is 1 the request is dropped and every coefficient-port access gets ERROR. The marker error toggles are reset with the pixel domain, so the fabric side follows the toggles without raising flags while the status is 1.
 
