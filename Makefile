@@ -86,19 +86,28 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/final.def IMAGE=$@ \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
-# Hand-off views, each timing view from a session with its corner alone
+# Hand-off views, each timing view from a session with its corner alone.
+# A mode's SDC is written from a session with both corners and their SPEF.
 handoff_views := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
 handoff: $(handoff_views)
+
+# view part, log
+handoff_part = mkdir -p $(HANDOFF_DIR) && HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_PART=$(1) \
+  $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$(1).log)
 
 $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 	mkdir -p $(@D) && cp $< $@
 
-$(HANDOFF_DIR)/$(TOP)_fast.lib $(HANDOFF_DIR)/$(TOP)_fast.spef &: $(FLOW_DIR)/final.odb flow/handoff.tcl flow/report.tcl $(FUNC_SDC)
-	mkdir -p $(@D) && HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=fast $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_fast.log)
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v &: $(FLOW_DIR)/final.odb flow/handoff.tcl
+	$(call handoff_part,layout)
 
-$(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_slow.spef $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc &: \
-  $(FLOW_DIR)/final.odb flow/handoff.tcl flow/report.tcl $(FUNC_SDC) $(SHIFT_SDC)
-	mkdir -p $(@D) && HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=slow $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_slow.log)
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef &: $(FLOW_DIR)/final.odb flow/handoff.tcl flow/report.tcl $(FUNC_SDC)
+	$(call handoff_part,$*)
+
+$(HANDOFF_DIR)/$(TOP)_func.sdc: $(FUNC_SDC)
+$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(SHIFT_SDC)
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb flow/handoff.tcl $(HANDOFF_DIR)/$(TOP)_slow.spef $(HANDOFF_DIR)/$(TOP)_fast.spef
+	$(call handoff_part,$*)
 
 # floorplan and scan targets, held against the placed design
 check_floorplan: $(FLOW_DIR)/place.odb

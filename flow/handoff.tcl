@@ -1,60 +1,83 @@
-# Hand-off views of the final layout, one corner a session
-# With both corners loaded, a timing view takes the slow corner's
-# clock-to-output at the fast corner too, which hides hold at the top.
+# Hand-off views of the final layout, one part a session
+# A timing view is written with its corner alone. With both corners loaded,
+# the fast view takes the slow corner's clock-to-output, which hides hold
+# at the top.
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set macro_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set results $::env(RESULTS_DIR)
 set handoff $::env(HANDOFF_DIR)
-set corner $::env(HANDOFF_CORNER)
-set work $handoff/work
+set part $::env(HANDOFF_PART)
+set work $handoff/work/$part
 file mkdir $handoff $work
 source flow/report.tcl
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/$macro_master.lef
-define_corners $corner
-switch -- $corner {
-  slow {
-    read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-    read_liberty -corner slow $sram_views/${macro_master}_slow_1p08V_125C.lib
-  }
-  fast {
-    read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-    read_liberty -corner fast $sram_views/${macro_master}_fast_1p32V_m55C.lib
-  }
-  default {
-    error "no hand-off corner $corner"
+
+# corners of the part
+set corner_libraries [dict create \
+  slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_views/${macro_master}_slow_1p08V_125C.lib] \
+  fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_views/${macro_master}_fast_1p32V_m55C.lib]]
+switch -- $part {
+  slow - fast { set corners [list $part] }
+  func - shift { set corners {slow fast} }
+  layout { set corners {} }
+  default { error "no hand-off part $part" }
+}
+if {[llength $corners]} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach library [dict get $corner_libraries $corner] { read_liberty -corner $corner $library }
   }
 }
 read_db $results/final.odb
 
-# SPEF of this corner
-extract_corner_parasitics $work [list $corner]
-file copy -force $work/$corner.spef $handoff/jimenor_rce_$corner.spef
+switch -- $part {
+  slow - fast {
+    # SPEF of this corner
+    extract_corner_parasitics $work [list $part]
+    file copy -force $work/$part.spef $handoff/jimenor_rce_$part.spef
 
-# Constraints for the timing view
-# The functional SDC without its set_driving_cell lines, which name cells
-# of the library that is loaded and would count a driver into every arc of
-# the view.
-set file [open $::env(FUNC_SDC)]
-set lines [split [read $file] "\n"]
-close $file
-set file [open $work/jimenor_rce_views.sdc w]
-puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
-close $file
-set ::clock_tree_built 1
-read_sdc $work/jimenor_rce_views.sdc
+    # The functional SDC without its set_driving_cell lines, which name
+    # cells of the loaded library and would count a driver into every arc
+    # of the view.
+    set file [open $::env(FUNC_SDC)]
+    set lines [split [read $file] "\n"]
+    close $file
+    set file [open $work/jimenor_rce_views.sdc w]
+    puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
+    close $file
+    set ::clock_tree_built 1
+    read_sdc $work/jimenor_rce_views.sdc
 
-write_timing_model -corner $corner -library_name jimenor_rce_$corner $handoff/jimenor_rce_$corner.lib
+    write_timing_model -corner $part -library_name jimenor_rce_$part $handoff/jimenor_rce_$part.lib
+  }
+  func - shift {
+    # Both corners' parasitics, so that each port delay takes the register
+    # nearest the mean clock arrival at both, as in the flow's sessions.
+    foreach corner $corners { read_spef -corner $corner $handoff/jimenor_rce_$corner.spef }
+    set ::clock_tree_built 1
+    read_sdc $::env([string toupper $part]_SDC)
+    write_sdc -digits 6 $work/jimenor_rce_$part.sdc
 
-# Views that do not depend on the corner
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $handoff/jimenor_rce.lef
-  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $handoff/jimenor_rce.v
-  foreach mode {func shift} {
-    file copy -force constraints/jimenor_rce_$mode.sdc $handoff/jimenor_rce_$mode.sdc
+    # The writer names the slow library in every set_driving_cell. It is
+    # dropped, so that a session of either corner finds the cell in its own.
+    set file [open $work/jimenor_rce_$part.sdc]
+    set text [read $file]
+    close $file
+    regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
+    if {[regexp -line {^set_driving_cell .*-library} $text]} {
+      error "a set_driving_cell in $work/jimenor_rce_$part.sdc still names its library"
+    }
+    set file [open $handoff/jimenor_rce_$part.sdc w]
+    puts -nonewline $file "# Jimenor-RCE $part mode, with the port delays of the routed block against their reference pins\n$text"
+    close $file
+  }
+  layout {
+    write_abstract_lef -bloat_occupied_layers $handoff/jimenor_rce.lef
+    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $handoff/jimenor_rce.v
   }
 }
