@@ -91,7 +91,7 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb
 handoff_views := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
 handoff: $(handoff_views)
 
-# view part, log
+# part of the views: layout, a corner or a mode
 handoff_part = mkdir -p $(HANDOFF_DIR) && HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_PART=$(1) \
   $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$(1).log)
 
@@ -108,6 +108,14 @@ $(HANDOFF_DIR)/$(TOP)_func.sdc: $(FUNC_SDC)
 $(HANDOFF_DIR)/$(TOP)_shift.sdc: $(SHIFT_SDC)
 $(HANDOFF_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb flow/handoff.tcl $(HANDOFF_DIR)/$(TOP)_slow.spef $(HANDOFF_DIR)/$(TOP)_fast.spef
 	$(call handoff_part,$*)
+
+# The views against the final layout and flat routed timing in sta. Each
+# sta session runs on one thread, HANDOFF_CHECK_JOBS of them at a time.
+HANDOFF_CHECK_JOBS ?= 4
+.PHONY: check-handoff
+check-handoff: $(handoff_views) $(FLOW_DIR)/final.def
+	python3 tests/handoff/run_checks.py --views $(HANDOFF_DIR) --def $(FLOW_DIR)/final.def --work $(HANDOFF_DIR)/check \
+	  --func-sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) --jobs $(HANDOFF_CHECK_JOBS)
 
 # floorplan and scan targets, held against the placed design
 check_floorplan: $(FLOW_DIR)/place.odb
