@@ -6,32 +6,55 @@ Jimenor-RCE integration notes
 Views
 -----
 
-``make handoff`` builds every view from the routed database into ``build/handoff/``:
+``make handoff`` builds every view from the routed database into ``build/handoff/`` (``HANDOFF_DIR``), in about 20 seconds once the layout is finished. The layout tool writes each part in a session of its own: the LEF and the netlist together, the SPEF and Liberty view of each corner with that corner alone, and the SDC of each mode with both corners and their SPEF loaded.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Notes
+     - Contents
    * - layout
      - ``jimenor_rce.gds``
-     - cells, macros and fill merged, top cell ``jimenor_rce``
+     - cells, SRAMs and filler cells merged from the final DEF, top cell ``jimenor_rce``
    * - abstract
      - ``jimenor_rce.lef``
-     - pins on Metal2 to Metal5 at the edges, supply pins on TopMetal1, obstructions up to TopMetal1
-   * - timing
-     - ``jimenor_rce_slow.lib``, ``jimenor_rce_fast.lib``
-     - one view per corner, each written in a session with that corner alone
+     - the die outline, signal pins on Metal3 (west and east edges) and Metal4 (south edge), VDD and VSS pins on the TopMetal1 straps, obstructions over the whole die on Metal1 to TopMetal1, nothing on TopMetal2
    * - netlist
      - ``jimenor_rce.v``
-     - routed netlist with scan, clock tree and fill left out
+     - every instance of the routed layout except the filler cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``), without supply connections
    * - parasitics
      - ``jimenor_rce_slow.spef``, ``jimenor_rce_fast.spef``
-     - extracted from the routed layout
+     - the routed wires as the flow extracts them, with 1.12 and 0.88 times the nominal capacitance
+   * - timing
+     - ``jimenor_rce_slow.lib``, ``jimenor_rce_fast.lib``
+     - functional mode, one view per corner
    * - constraints
      - ``jimenor_rce_func.sdc``, ``jimenor_rce_shift.sdc``
-     - the block's own constraints by mode
+     - the block's own constraints by mode, with every port delay against a register clock pin
+
+The netlist holds the scan flops and their chains, the clock tree, the repair buffers, the tie cells and the antenna diodes, so with the SPEF the block can be timed flat as it was routed. Only the filler cells are left out, because they have no signal pins, and the power connections, because Verilog carries no supply. Both SPEF files hold one extraction, scaled for each corner. Note that 50 drivers have no parasitics in them, because their nets load nothing and so have no wire: unused SRAM outputs (``A_DOUT[63:60]`` of the six line stores and ``A_DOUT[63:54]`` of coefficient memory 5, whose word bits 383:374 are never read) and 16 tie-low cells whose outputs are unconnected.
+
+Timing views
+~~~~~~~~~~~~
+
+Each view holds, at its corner, setup and hold at every input, early and late clock-to-output at every output, and the clock latency inside the block as the shortest and longest clock tree path of ``pix_clk`` and ``hclk``. The tables run over the slew at the port and, for outputs, the load. A view is written from the functional SDC without its ``set_driving_cell`` lines, so that no driver of ours is counted into an arc. The setup and hold values already include the block's 5% derates. The delay arcs (clock-to-output and the clock tree paths) carry none, so the top must apply its own derates to the block as to any cell.
+
+The AHB-Lite ports and ``irq`` count from ``hclk`` only, and the pixel ports from ``pix_clk`` only. ``ahb_hrdata`` is driven by ``hclk`` registers, because the read word is copied into ``COEF_RDATAn`` before it reaches the bus. ``hresetn`` has recovery and removal against ``hclk``. ``pix_rst_n`` has a recovery arc to each clock and no removal arc, since its release is synchronized inside. The max-delay bounds of the SDC are not in the views: those of the crossings bound paths between registers inside the block, and that of ``pix_rst_n`` becomes the plain recovery arc. The scan ports keep their arcs in functional mode, because a scan flop checks its scan input whatever ``scan_en`` is.
+
+Constraints
+~~~~~~~~~~~
+
+The block's own SDC in ``constraints/`` sources a helper of the sign-off command, which the chip team does not have, and sets each port delay against the register whose clock arrival is nearest the mean once the tree is built. The hand-off SDC is that SDC as read on the routed block and written out again. It has the same clocks, uncertainties, case analysis, derates, loads, drivers and exceptions, and one line for each port delay with its number and its reference pin, for example::
+
+   set_input_delay 3.200000 -clock [get_clocks {pix_clk}] -max -add_delay -reference_pin [get_pins {u_coef_bank.g_mem[4].g_bank[0].pipe_q[31]$_DFF_P_/CLK}] [get_ports {in_valid}]
+
+Because the delay counts from the clock arrival at that pin, it is right at every corner, and the file reads in plain sta without the helper. It names pins inside the block, so it serves timing of the block itself from the netlist and SPEF. At the top the Liberty view takes the place of both. Three things differ from the block's own SDC. The comments on the exceptions are gone, so the block's own SDC remains the place to read why each exception holds. The reference pins are those of this layout, so the file must be written again whenever the layout changes, as ``make handoff`` does. The helper was run with both corners loaded, while sign-off picks a register at each corner on its own, so its reference pin can differ from ours by a register whose arrival lies a fraction of a picosecond away.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make check-handoff`` checks the views against the final layout and against flat timing of the netlist and SPEF in sta. It fails if an arc of a timing view is more than 20 ps from flat timing or is missing on either side, if an AHB-Lite or ``irq`` arc counts from ``pix_clk`` or a pixel arc from ``hclk``, if the netlist does not link with the kit's cells and the SRAM view or differs from the DEF in anything but the filler cells, if a loaded net has no parasitics, if the hand-off SDC needs the helper or gives any port slack more than 1 ps from that of the block's own SDC, and if the LEF differs from the DEF in size or pins, puts a pin off its edge, has a supply pin off TopMetal1 or a shape on TopMetal2. The netlist checks document describes how each figure is measured, the reasons for both tolerances and the faulty copies on which each check was seen to fail (section "Hand-off views").
 
 Placement in the chip
 ---------------------
