@@ -146,6 +146,21 @@ module jimenor_rce_tb;
   always @(negedge d_pix_rst_n)
     pix_resets++;
 
+  // The macro pin monitors rest from each edge of pix_rst_n until four
+  // pix_clk edges after the release. Both edges are named because the
+  // simulator misses a plain @(d_pix_rst_n) here.
+  always @(posedge d_pix_rst_n or negedge d_pix_rst_n) begin
+    pins_quiet = 1'b1;
+    pins_quiet_edges = 4;
+  end
+
+  always @(posedge pix_clk)
+    if (d_pix_rst_n === 1'b1 && pins_quiet_edges > 0) begin
+      pins_quiet_edges--;
+      if (pins_quiet_edges == 0)
+        pins_quiet = 1'b0;
+    end
+
   always @(negedge pix_clk) begin
     sampled_resets <= pix_resets;
     sampled_out_of_reset <= d_pix_rst_n;
@@ -2265,6 +2280,16 @@ module jimenor_rce_tb;
       fail($sformatf("%0d input beats never taken", u_source.pending()));
     if (u_board.outstanding())
       fail("output frames still expected at the end");
+    if (group_open)
+      close_group();
+    if (macro_count != MACROS)
+      fail($sformatf("%0d macro pin monitors bound, expected %0d", macro_count, MACROS));
+    if (!roles_known)
+      fail("the coefficient memories were never told apart from the line stores at their pins");
+    else if (line_reads == 0)
+      fail("no line-store read was checked");
+    note($sformatf("macro pins: %0d line-store reads in %0d sweeps, %0d coefficient write slots, %0d line-store writes",
+                   line_reads, sweeps_seen, write_slots, line_writes));
     note($sformatf("%0d input beats, %0d output beats, %0d frames, longest BUSY %0d hclk",
                    u_board.beats_in, u_board.beats_out, u_board.frames_done, busy_worst));
     if (errors == 0)
