@@ -944,6 +944,8 @@ module jimenor_rce_tb;
     int plan;
     int repeat_addr;
     longint target;
+    longint slots_before;
+    longint active_cycles;
     startup();
     clear_needed();
     plan = plan_frame(960, 20, PATTERN_RANDOM);
@@ -955,6 +957,9 @@ module jimenor_rce_tb;
     repeat_addr = coef_address(plan_pixels, plans[plan].base, 960, 19, 10, 0, 480);
     coef_write(repeat_addr, u_board.latest_word(repeat_addr), 1'b1);
 
+    // with out_ready at 1 and writes only, every line-store read falls on its feed
+    pins_exact = 1'b1;
+    slots_before = write_slots;
     background_run = 1'b1;
     background_done = 1'b0;
     background_writes = 0;
@@ -980,10 +985,31 @@ module jimenor_rce_tb;
     background_run = 1'b0;
     wait (background_done);
     wait_not_busy("last periodic write");
+    wait_pix(2);
+    pins_exact = 1'b0;
 
+    // Counts from the first to the last output beat. Between the stalls each
+    // cycle of a line carries one beat of two pixels, so line_cycles less the
+    // three stall counts must equal output_beats.
+    active_cycles = u_board.line_cycles - u_board.ready_low_cycles - u_board.write_stall_cycles -
+                    u_board.read_stall_cycles;
+    $display("COUNT pix_cycles %0d", u_board.last_beat_cycle - u_board.first_beat_cycle + 1);
+    $display("COUNT line_cycles %0d", u_board.line_cycles);
+    $display("COUNT output_beats %0d", u_board.beats_out);
+    $display("COUNT stall_out_ready %0d", u_board.ready_low_cycles);
+    $display("COUNT stall_write_slot %0d", u_board.write_stall_cycles);
+    $display("COUNT stall_read_slot %0d", u_board.read_stall_cycles);
+    $display("COUNT coef_writes_issued %0d", background_writes);
+    $display("COUNT coef_writes_landed %0d", write_slots - slots_before);
     $display("FIGURE sweep_cycles %0d", u_board.worst_line);
-    note($sformatf("workload: %0d output lines, %0d periodic writes, %0d write stalls inside lines",
-                   u_board.lines_measured, background_writes, u_board.commands_charged));
+    note($sformatf("workload: %0d output lines, %0d cycles inside lines less stalls, %0d output pixels",
+                   u_board.lines_measured, active_cycles, 2 * u_board.beats_out));
+    if (active_cycles != u_board.beats_out)
+      fail($sformatf("workload: %0d cycles inside lines without a stall, but %0d output beats",
+                     active_cycles, u_board.beats_out));
+    if (write_slots - slots_before != background_writes)
+      fail($sformatf("workload: %0d periodic writes issued, %0d write slots seen at the coefficient memories",
+                     background_writes, write_slots - slots_before));
     if (u_board.lines_measured != 40)
       fail($sformatf("workload: %0d output lines measured, expected 40", u_board.lines_measured));
     if (u_board.worst_line != 960)

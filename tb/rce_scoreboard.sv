@@ -46,6 +46,7 @@ module rce_scoreboard
   typedef struct {
     longint issued;
     int credit;
+    bit read;
   } command_t;
 
   pixel_t pixels[$];
@@ -85,11 +86,20 @@ module rce_scoreboard
   longint line_first = 0;
   int line_ready_low = 0;
   int line_charged = 0;
+  int line_read_charged = 0;
   int line_bubbles = 0;
   int worst_line = 0;
   int lines_measured = 0;
   longint commands_charged = 0;
   command_t commands[$];
+
+  // totals over the measured lines, and the span of all output beats
+  longint line_cycles = 0;
+  longint ready_low_cycles = 0;
+  longint write_stall_cycles = 0;
+  longint read_stall_cycles = 0;
+  longint first_beat_cycle = -1;
+  longint last_beat_cycle = 0;
 
   bit beat_first;
   bit beat_last;
@@ -156,6 +166,7 @@ module rce_scoreboard
     command_t command;
     command.issued = cycle;
     command.credit = stall_cycles;
+    command.read = (stall_cycles == 2);
     commands.push_back(command);
   endfunction
 
@@ -316,14 +327,15 @@ module rce_scoreboard
     end
   endfunction
 
-  function automatic bit charge_command();
+  // 0 for no command, 1 for a write, 2 for a read
+  function automatic int charge_command();
     for (int i = 0; i < commands.size(); i++)
       if (commands[i].credit > 0 && cycle >= commands[i].issued &&
           cycle <= commands[i].issued + STALL_WINDOW) begin
         commands[i].credit--;
-        return 1'b1;
+        return commands[i].read ? 2 : 1;
       end
-    return 1'b0;
+    return 0;
   endfunction
 
   function automatic void close_line();
@@ -333,6 +345,10 @@ module rce_scoreboard
     figure = int'(span) - line_ready_low - line_charged;
     lines_measured++;
     commands_charged += line_charged;
+    line_cycles += span;
+    ready_low_cycles += line_ready_low;
+    write_stall_cycles += line_charged - line_read_charged;
+    read_stall_cycles += line_read_charged;
     if (figure > worst_line)
       worst_line = figure;
     if (strict_lines && line_bubbles > 0)
@@ -361,12 +377,16 @@ module rce_scoreboard
     end
 
     if (line_open && !transfer) begin
+      int kind;
+      kind = (out_ready === 1'b1) ? charge_command() : 0;
       if (out_ready !== 1'b1)
         line_ready_low++;
-      else if (charge_command())
-        line_charged++;
-      else
+      else if (kind == 0)
         line_bubbles++;
+      else
+        line_charged++;
+      if (kind == 2)
+        line_read_charged++;
     end
 
     if (in_valid === 1'b1 && in_ready === 1'b1)
@@ -374,11 +394,15 @@ module rce_scoreboard
 
     if (transfer) begin
       take_output(out_data, out_sof, out_eol, out_eof);
+      if (first_beat_cycle < 0)
+        first_beat_cycle = cycle;
+      last_beat_cycle = cycle;
       if (beat_first) begin
         line_open = 1'b1;
         line_first = cycle;
         line_ready_low = 0;
         line_charged = 0;
+        line_read_charged = 0;
         line_bubbles = 0;
       end
       if (beat_last && line_open) begin
