@@ -67,6 +67,7 @@
       "+test=live",
       "+test=restart",
       "+test=pixreset",
+      "+test=pixreset +hclk_ns=25",
       "+test=fabreset",
       "+test=minreset +seed=3",
       "+test=regs"

@@ -27,7 +27,6 @@ module jimenor_rce_tb;
   localparam int PIX_RESET_FALL_HCLK = 6 + 2;
   localparam int ERROR_AFTER_RESET_HCLK = 4 + 2 + 2;
   localparam real CONFIG_SETTLE_NS = 200.0;
-  localparam real HCLK_NS = 10.0;
   localparam logic signed [10:0] COEF_MAX = 11'sh3FF;
   localparam logic signed [10:0] COEF_MIN = 11'sh400;
 
@@ -51,6 +50,7 @@ module jimenor_rce_tb;
 
   // clocks and resets
   real period_ns = 8.0;
+  real hclk_ns = 10.0;
   real hclk_phase_ns = 1.3;
   logic pix_clk = 1'b0;
   logic hclk = 1'b0;
@@ -290,6 +290,7 @@ module jimenor_rce_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("hclk_ns=%f", hclk_ns));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     void'($urandom(seed));
     hclk_phase_ns = 0.7 + 0.37 * (seed % 23);
@@ -297,7 +298,7 @@ module jimenor_rce_tb;
       forever #(period_ns / 2.0) pix_clk = ~pix_clk;
       begin
         #(hclk_phase_ns);
-        forever #(HCLK_NS / 2.0) hclk = ~hclk;
+        forever #(hclk_ns / 2.0) hclk = ~hclk;
       end
     join_none
   end
@@ -473,7 +474,7 @@ module jimenor_rce_tb;
 
   function automatic int hclk_edges_between(realtime from, realtime upto);
     real cycles;
-    cycles = (upto - from) / HCLK_NS;
+    cycles = (upto - from) / hclk_ns;
     return int'($ceil(cycles - 1.0e-6));
   endfunction
 
@@ -1531,7 +1532,7 @@ module jimenor_rce_tb;
       poll_pix_reset(1'b1, seen_time);
       begin
         wait_hclk(2);
-        #(HCLK_NS * 0.3);
+        #(hclk_ns * 0.3);
         fall_time = $realtime;
         pixel_reset(0.2);
       end
@@ -1600,7 +1601,7 @@ module jimenor_rce_tb;
         wait_end = $realtime;
       end
       begin
-        #(2.0 * HCLK_NS + 0.1 + offset_ns);
+        #(2.0 * hclk_ns + 0.1 + offset_ns);
         fall_time = $realtime;
         pix_rst_n = 1'b0;
         #(period_ns * (4.0 + $urandom_range(200) / 100.0));
@@ -1743,7 +1744,7 @@ module jimenor_rce_tb;
     hold_sof();
     while (u_board.in_count < 50)
       @(posedge pix_clk);
-    #(HCLK_NS * 0.37);
+    #(hclk_ns * 0.37);
     hresetn = 1'b0;
     repeat (10) @(posedge hclk);
     hresetn <= 1'b1;
@@ -1804,7 +1805,7 @@ module jimenor_rce_tb;
     u_board.write_word(addr, new_word);
     write_reg(REG_COEF_CMD, 1);
     wait_hclk(offset);
-    #(HCLK_NS * ($urandom_range(90) + 5) / 100.0);
+    #(hclk_ns * ($urandom_range(90) + 5) / 100.0);
     hresetn = 1'b0;
     repeat (8) @(posedge hclk);
     hresetn <= 1'b1;
@@ -1906,7 +1907,7 @@ module jimenor_rce_tb;
             wait_hclk(delay);
             if (kind == 2 && skew > 0)
               #(skew);
-            #(HCLK_NS * $urandom_range(99) / 100.0);
+            #(hclk_ns * $urandom_range(99) / 100.0);
             fabric_reset(8);
           end
           fab_done = 1'b1;
@@ -2262,8 +2263,8 @@ module jimenor_rce_tb;
     #0;
     for (int n = 0; n < 12; n++)
       staging_known[n] = 1'b0;
-    note($sformatf("test %s, seed %0d, pix_clk %0.3f ns, hclk 10 ns at phase %0.2f ns, TAPS %0d",
-                   test_name, seed, period_ns, hclk_phase_ns, TAPS));
+    note($sformatf("test %s, seed %0d, pix_clk %0.3f ns, hclk %0.3f ns at phase %0.2f ns, TAPS %0d",
+                   test_name, seed, period_ns, hclk_ns, hclk_phase_ns, TAPS));
     model_cases();
     case (test_name)
       "workload": test_workload();
