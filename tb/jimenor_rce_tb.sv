@@ -329,6 +329,17 @@ module jimenor_rce_tb;
   logic last_error = 1'b0;
   bit needed [512];
 
+  // irq at every hclk edge while irq_watch is set
+  bit irq_watch = 1'b0;
+  logic irq_seen[$];
+  realtime irq_times[$];
+
+  always @(posedge hclk)
+    if (irq_watch) begin
+      irq_seen.push_back(irq);
+      irq_times.push_back($realtime);
+    end
+
   // frames prepared for a run
   typedef struct {
     int base;
@@ -657,10 +668,18 @@ module jimenor_rce_tb;
     end
   endtask
 
+  // COEF_RDATAn as they stand, without a command
+  task automatic read_result(output coef_word_t word);
+    logic [31:0] data;
+    for (int n = 0; n < 12; n++) begin
+      read_check(REG_RDATA + 12'(4 * n), data, 1'b0, "COEF_RDATA");
+      word[32 * n +: 32] = data;
+    end
+  endtask
+
   task automatic coef_read(int addr, output coef_word_t word);
     logic [11:0] addrs[$];
     logic [31:0] datas[$];
-    logic [31:0] data;
     if (!coef_addr_known || fab_coef_addr != addr) begin
       addrs.push_back(REG_COEF_ADDR);
       datas.push_back(32'(addr));
@@ -669,10 +688,7 @@ module jimenor_rce_tb;
     datas.push_back(32'd2);
     burst(addrs, datas, $sformatf("coefficient read of word %03h", addr));
     u_board.note_command(2);
-    for (int n = 0; n < 12; n++) begin
-      read_check(REG_RDATA + 12'(4 * n), data, 1'b0, "COEF_RDATA");
-      word[32 * n +: 32] = data;
-    end
+    read_result(word);
     if (word[383:374] !== '0)
       fail($sformatf("COEF_RDATA11 bits 31:22 read %h", word[383:374]));
     last_read_word = word;
@@ -1549,9 +1565,13 @@ module jimenor_rce_tb;
     for (int a = 101; a <= 150; a++)
       needed[a] = 1'b1;
     load_needed(WORD_SMOOTH);
-    command_under_pixel_reset(1000.0, 50);
+    command_under_pixel_reset(1000.0, 50, 1'b0);
     for (int step = 0; step <= 56; step++)
-      command_under_pixel_reset(-20.0 + 4.0 * step, 1 + step % 40);
+      command_under_pixel_reset((-20.0 + 4.0 * step) * hclk_ns / 10.0, 1 + step % 40, 1'b0);
+    command_under_pixel_reset(1000.0, 49, 1'b1);
+    for (int step = 0; step <= 56; step++)
+      command_under_pixel_reset((-20.0 + 4.0 * step) * hclk_ns / 10.0, 1 + (step + 7) % 40, 1'b1);
+    drop_timing("pixel reset");
 
     // memories kept: one frame with the words as they now stand
     u_sink.stall_percent = 10;
@@ -1561,14 +1581,18 @@ module jimenor_rce_tb;
     check_flags(1'b0, "handshake resets");
   endtask
 
-  // A write command with a pixel reset offset_ns after the end of its data
-  // phase (negative: before it), and a coefficient-port read queued behind it.
-  // The first call comes long after the handshake has completed.
-  task automatic command_under_pixel_reset(real offset_ns, int addr);
+  // A command with a pixel reset offset_ns after the end of its data phase
+  // (negative: before it), and a coefficient-port read queued behind it. The
+  // first call comes long after the handshake has completed. A write command
+  // writes a new word to addr. A read command of addr follows a completed
+  // read of addr + 100, so COEF_RDATAn show which of the two completed.
+  task automatic command_under_pixel_reset(real offset_ns, int addr, bit read_command);
     coef_word_t old_word;
     coef_word_t new_word;
     coef_word_t word;
     coef_word_t other;
+    coef_word_t earlier;
+    coef_word_t result;
     logic [31:0] data;
     logic [31:0] status;
     logic cmd_error;
@@ -1581,21 +1605,30 @@ module jimenor_rce_tb;
     realtime rise_time;
     bit in_reset;
     bit too_early;
+    bit dropped;
     int other_addr;
     logic settled;
     realtime settled_time;
     int samples;
     string label;
-    label = $sformatf("handshake reset at %0.1f ns", offset_ns);
+    label = $sformatf("%s under a pixel reset at %0.1f ns", read_command ? "read" : "write", offset_ns);
+    other_addr = addr + 100;
     old_word = u_board.latest_word(addr);
-    new_word = random_word(WORD_SMOOTH);
-    stage_word(new_word, addr);
-    wait_not_busy("before the handshake reset");
-    u_board.write_word(addr, new_word);
+    if (read_command) begin
+      coef_read(other_addr, earlier);
+      new_word = old_word;
+      write_reg(REG_COEF_ADDR, addr);
+    end else begin
+      new_word = random_word(WORD_SMOOTH);
+      stage_word(new_word, addr);
+      wait_not_busy("before the handshake reset");
+      u_board.write_word(addr, new_word);
+    end
     @(posedge hclk);
     fork
       begin
-        u_ahb.transfer_now(1'b1, REG_COEF_CMD, 32'd1, 3'd2, data, cmd_error, cmd_waits);
+        u_ahb.transfer_now(1'b1, REG_COEF_CMD, read_command ? 32'd2 : 32'd1, 3'd2, data, cmd_error,
+                           cmd_waits);
         cmd_end = $realtime;
         u_ahb.read(REG_RDATA, data, wait_error, wait_waits);
         wait_end = $realtime;
@@ -1627,35 +1660,47 @@ module jimenor_rce_tb;
     if (!settled)
       fail($sformatf("%s: BUSY or PIX_RESET stuck", label));
     read_reg(REG_STATUS, status);
+    dropped = status[FLAG_DROP];
+    if (read_command)
+      read_result(result);
     coef_read(addr, word);
 
     if (word !== old_word && word !== new_word)
       fail($sformatf("%s: word %03h holds %h, neither old %h nor new %h", label, addr, word,
                      old_word, new_word));
     if (cmd_error) begin
-      if (status[FLAG_DROP] || word !== old_word)
-        fail($sformatf("%s: refused command changed the word or set CMD_DROP", label));
+      if (dropped || word !== old_word || (read_command && result !== earlier))
+        fail($sformatf("%s: refused command changed the word, COEF_RDATA or CMD_DROP", label));
     end else if (in_reset || too_early) begin
-      if (!status[FLAG_DROP] || word !== old_word)
+      if (!dropped || word !== old_word)
         fail($sformatf("%s: command not acknowledged before the reset gave CMD_DROP %b and the %s word",
-                       label, status[FLAG_DROP], word === old_word ? "old" : "new"));
+                       label, dropped, word === old_word ? "old" : "new"));
     end else begin
-      if (status[FLAG_DROP] && !wait_error)
+      if (dropped && !wait_error)
         fail($sformatf("%s: CMD_DROP set but the waiting access got OKAY", label));
-      if (!status[FLAG_DROP] && word !== new_word)
+      if (!dropped && word !== new_word)
         fail($sformatf("%s: command completed without CMD_DROP but the word is old", label));
     end
+    if (read_command && !cmd_error) begin
+      if (dropped && result !== earlier)
+        fail($sformatf("%s: dropped read changed COEF_RDATA from word %03h to %h", label, other_addr,
+                       result));
+      if (!dropped && result !== old_word)
+        fail($sformatf("%s: completed read left COEF_RDATA at %h, expected word %03h %h", label,
+                       result, addr, old_word));
+    end
+    if (read_command && word !== old_word)
+      fail($sformatf("%s: a completed read after the reset gave %h, expected %h", label, word, old_word));
     if (!u_board.settle_word(addr, word))
       fail("bench: settle_word");
 
     // A replay would write the staging word as it now stands to COEF_ADDR.
-    other_addr = addr + 100;
     other = u_board.latest_word(other_addr);
     stage_word(new_word ^ 384'hFFFF, other_addr);
     #(600.0);
     coef_expect(other_addr, other, $sformatf("%s: replay check", label));
 
-    if (status[FLAG_DROP]) begin
+    if (dropped) begin
       write_reg(REG_STATUS, 32'h1 << FLAG_DROP);
       expect_reg(REG_STATUS, 32'h0, "STATUS after CMD_DROP clear");
     end else if (status[3:0] != 0) begin
@@ -1663,8 +1708,78 @@ module jimenor_rce_tb;
       write_reg(REG_STATUS, 32'hF);
     end
     note($sformatf("%s: command %s, waiting access %s after %0d waits, CMD_DROP %b, %s word", label,
-                   response_name(cmd_error), response_name(wait_error), wait_waits, status[FLAG_DROP],
-                   word === new_word ? "new" : "old"));
+                   response_name(cmd_error), response_name(wait_error), wait_waits, dropped,
+                   read_command ? (result === earlier ? "earlier" : "read") :
+                   (word === new_word ? "new" : "old")));
+  endtask
+
+  // A write command under a pixel reset that falls half a pixel period after
+  // its data phase, before any acknowledge can exist. In back-to-back STATUS
+  // reads the first that shows PIX_RESET still shows CMD_DROP at 0, the next
+  // shows it at 1, and irq (IRQ_EN.CMD_DROP set) rises one edge after that.
+  task automatic drop_timing(string what);
+    logic found;
+    realtime found_time;
+    logic [31:0] data;
+    int samples;
+    int first;
+    int edge_index;
+    write_reg(REG_IRQ_EN, 32'h1 << FLAG_DROP);
+    stage_word(u_board.latest_word(0), 0);
+    u_board.write_word(0, u_board.latest_word(0));
+    wait_not_busy($sformatf("%s: before the dropped command", what));
+    write_reg(REG_COEF_CMD, 32'd1);
+    irq_seen.delete();
+    irq_times.delete();
+    irq_watch = 1'b1;
+    fork
+      u_ahb.poll(REG_STATUS, 32'h1 << FLAG_DROP, 32'h1 << FLAG_DROP, 16, found, found_time, data,
+                 samples);
+      begin
+        #(period_ns * 0.5);
+        pixel_reset(5.0);
+      end
+    join
+    wait_hclk(2);
+    irq_watch = 1'b0;
+
+    first = -1;
+    foreach (u_ahb.poll_datas[i])
+      if (first < 0 && u_ahb.poll_datas[i][BIT_PIX_RESET] === 1'b1)
+        first = i;
+    edge_index = -1;
+    foreach (irq_times[i])
+      if (found && irq_times[i] == found_time)
+        edge_index = i;
+    if (first < 0 && found)
+      fail($sformatf("%s: CMD_DROP set in a STATUS read before any that shows PIX_RESET", what));
+    else if (!found)
+      fail($sformatf("%s: CMD_DROP not seen in %0d back-to-back STATUS reads", what, samples));
+    else if (first == 0)
+      fail($sformatf("%s: bench: PIX_RESET already 1 in the first STATUS read", what));
+    else if (u_ahb.poll_datas[first][FLAG_DROP] !== 1'b0)
+      fail($sformatf("%s: CMD_DROP already 1 in the first STATUS read that shows PIX_RESET", what));
+    else if (first + 2 != samples || u_ahb.poll_times[first + 1] - u_ahb.poll_times[first] > hclk_ns * 1.01)
+      fail($sformatf("%s: CMD_DROP first seen %0d reads after the first that shows PIX_RESET, expected 1",
+                     what, samples - 1 - first));
+    else if (edge_index < 0 || edge_index + 1 >= irq_seen.size())
+      fail($sformatf("%s: bench: no irq sample around the CMD_DROP read", what));
+    else if (irq_seen[edge_index] !== 1'b0 || irq_seen[edge_index + 1] !== 1'b1)
+      fail($sformatf("%s: irq %b at the edge of the first CMD_DROP read and %b one edge later, expected 0 then 1",
+                     what, irq_seen[edge_index], irq_seen[edge_index + 1]));
+
+    u_ahb.poll(REG_STATUS, 32'h3 << BIT_BUSY, 32'h0, 60, found, found_time, data, samples);
+    if (!found)
+      fail($sformatf("%s: BUSY or PIX_RESET stuck after the dropped command", what));
+    // the configuration transfer after the pixel reset may keep BUSY at 1
+    read_reg(REG_STATUS, data);
+    if (data[3:0] !== 4'h1 << FLAG_DROP)
+      fail($sformatf("%s: STATUS flags %b after the dropped command, expected CMD_DROP alone", what,
+                     data[3:0]));
+    write_reg(REG_STATUS, 32'h1 << FLAG_DROP);
+    check_irq(1'b0, $sformatf("%s: CMD_DROP cleared", what));
+    write_reg(REG_IRQ_EN, 32'h0);
+    apply_config();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2217,6 +2332,7 @@ module jimenor_rce_tb;
     check_irq(1'b0, "CMD_DROP cleared");
     write_reg(REG_IRQ_EN, 32'h0);
     apply_config();
+    drop_timing("register map");
 
     // configuration between frames: a frame keeps the size it started with
     u_sink.stall_percent = 60;

@@ -24,6 +24,10 @@ module rce_ahb_master
   realtime last_end_time = 0.0;
   realtime last_address_time = 0.0;
 
+  // every data phase of the last poll
+  logic [31:0] poll_datas[$];
+  realtime poll_times[$];
+
   initial begin
     trace = $test$plusargs("trace_bus");
     hsel = 1'b0;
@@ -234,6 +238,8 @@ module rce_ahb_master
     samples = 0;
     taken = 0;
     stalls = 0;
+    poll_datas.delete();
+    poll_times.delete();
     forever begin
       next_edge();
       if (hready !== 1'b1) begin
@@ -247,6 +253,8 @@ module rce_ahb_master
       if (taken > 0) begin
         samples++;
         data = hrdata;
+        poll_datas.push_back(hrdata);
+        poll_times.push_back($realtime);
         if (hresp === 1'b1)
           fail($sformatf("poll: ERROR on a read of 0x%03h", addr));
         if ((hrdata & mask) === value) begin
