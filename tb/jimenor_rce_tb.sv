@@ -515,6 +515,13 @@ module jimenor_rce_tb;
     write_check(addr, data, 1'b0, "register write");
   endtask
 
+  task automatic write_waits(logic [11:0] addr, logic [31:0] data, int waits, string what);
+    write_reg(addr, data);
+    if (last_waits != waits)
+      fail($sformatf("%s: write to 0x%03h took %0d wait states, expected %0d", what, addr, last_waits,
+                     waits));
+  endtask
+
   task automatic read_check(logic [11:0] addr, output logic [31:0] data, input bit expect_error,
                             input string what);
     u_ahb.read(addr, data, last_error, last_waits);
@@ -554,6 +561,14 @@ module jimenor_rce_tb;
     end
   endfunction
 
+  // the fabric registers with a reset value, as hresetn leaves them
+  function automatic void fabric_defaults();
+    fab_ctrl = 0;
+    fab_width = 960;
+    fab_height = 540;
+    fab_irq_en = 0;
+  endfunction
+
   // the pixel copy that a frame starting now would use, as the bench sees it
   function automatic void apply_config();
     u_board.cfg_width = fab_width;
@@ -591,6 +606,11 @@ module jimenor_rce_tb;
         release_sof();
       end
     join_none
+  endtask
+
+  task automatic config_expect(logic [11:0] addr, logic [31:0] data, logic [31:0] value, string what);
+    config_write(addr, data);
+    expect_reg(addr, value, what);
   endtask
 
   task automatic configure(int width, int height, bit enable);
@@ -769,10 +789,7 @@ module jimenor_rce_tb;
     hresetn <= 1'b1;
     #(period_ns * 1.37);
     pix_rst_n = 1'b1;
-    fab_ctrl = 0;
-    fab_width = 960;
-    fab_height = 540;
-    fab_irq_en = 0;
+    fabric_defaults();
     apply_config();
     wait_hclk(8);
     wait_not_busy("start-up configuration");
@@ -792,10 +809,7 @@ module jimenor_rce_tb;
     @(posedge hclk);
     repeat (cycles) @(posedge hclk);
     hresetn <= 1'b1;
-    fab_ctrl = 0;
-    fab_width = 960;
-    fab_height = 540;
-    fab_irq_en = 0;
+    fabric_defaults();
   endtask
 
   // wait until traffic has drained, or fail
@@ -1860,13 +1874,7 @@ module jimenor_rce_tb;
     while (u_board.in_count < 50)
       @(posedge pix_clk);
     #(hclk_ns * 0.37);
-    hresetn = 1'b0;
-    repeat (10) @(posedge hclk);
-    hresetn <= 1'b1;
-    fab_ctrl = 0;
-    fab_width = 960;
-    fab_height = 540;
-    fab_irq_en = 0;
+    fabric_reset(9);
     first_cycle_transfer(0);
     check_fabric_reset_values();
     expect_reg(REG_IRQ_EN, 32'h0, "IRQ_EN after hresetn");
@@ -1921,13 +1929,7 @@ module jimenor_rce_tb;
     write_reg(REG_COEF_CMD, 1);
     wait_hclk(offset);
     #(hclk_ns * ($urandom_range(90) + 5) / 100.0);
-    hresetn = 1'b0;
-    repeat (8) @(posedge hclk);
-    hresetn <= 1'b1;
-    fab_ctrl = 0;
-    fab_width = 960;
-    fab_height = 540;
-    fab_irq_en = 0;
+    fabric_reset(7);
     if (first_kind < 2) begin
       first_cycle_transfer(first_kind);
     end else begin
@@ -2088,6 +2090,12 @@ module jimenor_rce_tb;
                      is_write ? "write" : "read", addr, size, response_name(last_error), last_waits));
   endtask
 
+  task automatic expect_idle_okay(logic [1:0] trans, string what);
+    u_ahb.transfer_trans(1'b1, REG_IRQ_EN, 32'hF, trans, last_error, last_waits);
+    if (last_error || last_waits != 0)
+      fail($sformatf("%s transfer did not get a zero-wait OKAY", what));
+  endtask
+
   task automatic snapshot(output logic [31:0] values [8]);
     read_reg(REG_CTRL, values[0]);
     read_reg(REG_WIDTH, values[1]);
@@ -2146,26 +2154,17 @@ module jimenor_rce_tb;
     apply_config();
 
     // read-write bits, unused bits read 0
-    write_reg(REG_IRQ_EN, 32'hFFFF_FFFF);
-    if (last_waits != 0)
-      fail("IRQ_EN write waited");
+    write_waits(REG_IRQ_EN, 32'hFFFF_FFFF, 0, "IRQ_EN");
     expect_reg(REG_IRQ_EN, 32'hF, "IRQ_EN unused bits");
     write_reg(REG_IRQ_EN, 32'h0);
-    config_write(REG_CTRL, 32'hFFFF_FFFE);
-    expect_reg(REG_CTRL, 32'h0, "CTRL with bit 0 clear");
-    config_write(REG_WIDTH, 32'd16);
-    expect_reg(REG_WIDTH, 32'd16, "WIDTH 16");
-    config_write(REG_WIDTH, 32'd958);
-    expect_reg(REG_WIDTH, 32'd958, "WIDTH 958");
-    config_write(REG_WIDTH, 32'hFFFF_FC00 | 32'd640);
-    expect_reg(REG_WIDTH, 32'd640, "WIDTH with unused bits set");
+    config_expect(REG_CTRL, 32'hFFFF_FFFE, 32'h0, "CTRL with bit 0 clear");
+    config_expect(REG_WIDTH, 32'd16, 32'd16, "WIDTH 16");
+    config_expect(REG_WIDTH, 32'd958, 32'd958, "WIDTH 958");
+    config_expect(REG_WIDTH, 32'hFFFF_FC00 | 32'd640, 32'd640, "WIDTH with unused bits set");
     config_write(REG_WIDTH, 32'd960);
-    config_write(REG_HEIGHT, 32'd4);
-    expect_reg(REG_HEIGHT, 32'd4, "HEIGHT 4");
-    config_write(REG_HEIGHT, 32'd5);
-    expect_reg(REG_HEIGHT, 32'd5, "HEIGHT 5");
-    config_write(REG_HEIGHT, 32'd540);
-    expect_reg(REG_HEIGHT, 32'd540, "HEIGHT 540");
+    config_expect(REG_HEIGHT, 32'd4, 32'd4, "HEIGHT 4");
+    config_expect(REG_HEIGHT, 32'd5, 32'd5, "HEIGHT 5");
+    config_expect(REG_HEIGHT, 32'd540, 32'd540, "HEIGHT 540");
     write_reg(REG_COEF_ADDR, 32'hFFFF_FFFF);
     expect_reg(REG_COEF_ADDR, 32'h1FF, "COEF_ADDR unused bits");
     for (int n = 0; n < 12; n++)
@@ -2211,12 +2210,8 @@ module jimenor_rce_tb;
     expect_error_access(1'b1, 12'h800, 3'd2, "unmapped write");
     expect_error_access(1'b0, 12'hFFC, 3'd2, "unmapped read");
     // IDLE and BUSY transfers: zero-wait OKAY, no effect
-    u_ahb.transfer_trans(1'b1, REG_IRQ_EN, 32'hF, 2'b00, last_error, last_waits);
-    if (last_error || last_waits != 0)
-      fail("IDLE transfer did not get a zero-wait OKAY");
-    u_ahb.transfer_trans(1'b1, REG_IRQ_EN, 32'hF, 2'b01, last_error, last_waits);
-    if (last_error || last_waits != 0)
-      fail("BUSY transfer did not get a zero-wait OKAY");
+    expect_idle_okay(2'b00, "IDLE");
+    expect_idle_okay(2'b01, "BUSY");
     snapshot(later);
     foreach (earlier[i])
       if (earlier[i] !== later[i])
@@ -2224,24 +2219,14 @@ module jimenor_rce_tb;
 
     // wait states with BUSY at 0
     wait_not_busy("before the zero-wait checks");
-    write_reg(REG_COEF_ADDR, 32'd9);
-    if (last_waits != 0)
-      fail($sformatf("COEF_ADDR write with BUSY at 0 took %0d wait states", last_waits));
-    write_reg(REG_WDATA + 8, 32'h1234_5678);
-    if (last_waits != 0)
-      fail($sformatf("COEF_WDATA2 write with BUSY at 0 took %0d wait states", last_waits));
-    write_reg(REG_COEF_CMD, 32'd2);
-    if (last_waits != 1)
-      fail($sformatf("COEF_CMD write with BUSY at 0 took %0d wait states, expected the one of its value check", last_waits));
+    // COEF_CMD and WIDTH take the one wait state of their value check
+    write_waits(REG_COEF_ADDR, 32'd9, 0, "COEF_ADDR with BUSY at 0");
+    write_waits(REG_WDATA + 8, 32'h1234_5678, 0, "COEF_WDATA2 with BUSY at 0");
+    write_waits(REG_COEF_CMD, 32'd2, 1, "COEF_CMD with BUSY at 0");
     wait_not_busy("read command");
-    write_reg(REG_CTRL, 32'd0);
-    if (last_waits != 0)
-      fail($sformatf("CTRL write with BUSY at 0 took %0d wait states", last_waits));
+    write_waits(REG_CTRL, 32'd0, 0, "CTRL with BUSY at 0");
     wait_not_busy("CTRL transfer");
-    write_reg(REG_WIDTH, 32'd960);
-    if (last_waits != 1)
-      fail($sformatf("WIDTH write with BUSY at 0 took %0d wait states, expected the one of its value check",
-                     last_waits));
+    write_waits(REG_WIDTH, 32'd960, 1, "WIDTH with BUSY at 0");
     wait_not_busy("WIDTH transfer");
 
     // BUSY: a configuration write while BUSY waits, reads never wait

@@ -110,6 +110,14 @@ module rce_ahb_master
     last_end_time = $realtime;
   endtask
 
+  // the data phase of a single transfer whose address phase was just taken
+  task automatic single_data_phase(input string label, input logic is_write, input logic [31:0] wdata,
+                                  output logic [31:0] rdata, output logic error, output int waits);
+    drive_idle();
+    hwdata <= is_write ? wdata : 32'h0;
+    data_phase(label, rdata, error, waits);
+  endtask
+
   // one transfer with idle cycles around it
   task automatic do_transfer(input logic is_write, input logic [11:0] addr, input logic [31:0] wdata,
                           input logic [2:0] size, output logic [31:0] rdata, output logic error,
@@ -129,9 +137,7 @@ module rce_ahb_master
       end
     end while (hready !== 1'b1);
     last_address_time = $realtime;
-    drive_idle();
-    hwdata <= is_write ? wdata : 32'h0;
-    data_phase(label, rdata, error, waits);
+    single_data_phase(label, is_write, wdata, rdata, error, waits);
   endtask
 
   // Address phase driven at once, so that it is sampled on the next edge
@@ -154,9 +160,7 @@ module rce_ahb_master
         next_edge();
     end
     last_address_time = $realtime;
-    drive_idle();
-    hwdata <= is_write ? wdata : 32'h0;
-    data_phase(label, rdata, error, waits);
+    single_data_phase(label, is_write, wdata, rdata, error, waits);
   endtask
 
   // IDLE or BUSY on a selected slave: the next edge must give a zero-wait OKAY
@@ -330,30 +334,29 @@ module rce_ahb_master
     wait (!pending);
   endtask
 
-  task automatic transfer(input logic is_write, input logic [11:0] addr, input logic [31:0] wdata,
-                          input logic [2:0] size, output logic [31:0] rdata, output logic error,
-                          output int waits);
+  task automatic serve_single(input op_t op, input logic is_write, input logic [11:0] addr,
+                              input logic [31:0] wdata, input logic [2:0] size,
+                              output logic [31:0] rdata, output logic error, output int waits);
     request_write = is_write;
     request_addr = addr;
     request_data = wdata;
     request_size = size;
-    serve(OP_SINGLE);
+    serve(op);
     rdata = result_data;
     error = result_error;
     waits = result_waits;
   endtask
 
+  task automatic transfer(input logic is_write, input logic [11:0] addr, input logic [31:0] wdata,
+                          input logic [2:0] size, output logic [31:0] rdata, output logic error,
+                          output int waits);
+    serve_single(OP_SINGLE, is_write, addr, wdata, size, rdata, error, waits);
+  endtask
+
   task automatic transfer_now(input logic is_write, input logic [11:0] addr, input logic [31:0] wdata,
                               input logic [2:0] size, output logic [31:0] rdata, output logic error,
                               output int waits);
-    request_write = is_write;
-    request_addr = addr;
-    request_data = wdata;
-    request_size = size;
-    serve(OP_NOW);
-    rdata = result_data;
-    error = result_error;
-    waits = result_waits;
+    serve_single(OP_NOW, is_write, addr, wdata, size, rdata, error, waits);
   endtask
 
   task automatic transfer_trans(input logic is_write, input logic [11:0] addr, input logic [31:0] wdata,

@@ -47,15 +47,7 @@ module rce_pixel_sink
     held_value = {out_data, out_sof, out_eol, out_eof};
     reset_seen = 1'b0;
 
-    if (low_left > 0) begin
-      low_left--;
-      low = 1'b1;
-    end else if (stall_percent > 0 && $urandom_range(99) < stall_percent) begin
-      low_left = $urandom_range(stall_run_max, 1) - 1;
-      low = 1'b1;
-    end else begin
-      low = 1'b0;
-    end
+    low = random_run(stall_percent, stall_run_max, low_left);
     out_ready <= !(low || force_low);
   end
 

@@ -1,6 +1,8 @@
 `timescale 1ns / 1ps
 // Pixel input driver with random gaps
-module rce_pixel_source (
+module rce_pixel_source
+  import rce_tb_pkg::*;
+(
   input  logic        pix_clk,
   output logic        in_valid,
   output logic [29:0] in_data,
@@ -52,15 +54,7 @@ module rce_pixel_source (
       sent++;
     end
 
-    if (idle_left > 0) begin
-      idle_left--;
-      idle = 1'b1;
-    end else if (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
-      idle_left = $urandom_range(gap_run_max, 1) - 1;
-      idle = 1'b1;
-    end else begin
-      idle = 1'b0;
-    end
+    idle = random_run(gap_percent, gap_run_max, idle_left);
 
     if (pause_after >= 0 && sent >= pause_after)
       idle = 1'b1;

@@ -15,6 +15,20 @@ package rce_tb_pkg;
     $display("NOTE  at %0.3f ns: %s", $realtime, message);
   endfunction
 
+  // One step of a random on-off pattern: a run starts with percent chance and
+  // lasts 1 to run_max cycles, with left counting the cycles still to come.
+  function automatic bit random_run(int percent, int run_max, ref int left);
+    if (left > 0) begin
+      left--;
+      return 1'b1;
+    end
+    if (percent > 0 && $urandom_range(99) < percent) begin
+      left = $urandom_range(run_max, 1) - 1;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // macro pins
   localparam int MACROS = 12;
   localparam int COEF_MEMORIES = 6;
