@@ -155,7 +155,7 @@ congestion_map = klayout -zz -r flow/congestion_map.py -rd def=$(CONGESTION_DEF)
 .PHONY: congestion-maps
 congestion-maps:
 	@status=0; \
-	$(congestion_map) -rd report=$(REPORTS_DIR)/route_congestion.rpt -rd out=$(REPORTS_DIR)/congestion_first.png \
+	$(congestion_map) -rd report=$(REPORTS_DIR)/route_congestion_first.rpt -rd out=$(REPORTS_DIR)/congestion_first.png \
 	  -rd title='first global routes: {edges} edges short by {short} tracks' || status=1; \
 	$(congestion_map) -rd report=$(REPORTS_DIR)/route_congestion_final.rpt -rd out=$(REPORTS_DIR)/congestion_final.png \
 	  -rd title='global routes after repair: {edges} edges short by {short} tracks' || status=1; \

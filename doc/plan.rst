@@ -281,7 +281,7 @@ The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 40 ns, ``s
 Floorplan
 ---------
 
-The outline is about 2,880 x 1,800 um (1.6:1), set from the synthesized area at 62% starting utilization and within the 7 mm2 that the chip floorplan holds. Data flows from west to east.
+The outline is 2,756.16 x 1,742.58 um (4.80 mm2, 1.58:1), set at the RTL freeze from 62% starting utilization of the synthesized area and kept since, within the 7 mm2 that the chip floorplan holds. The read path's hclk copy after the freeze brings the start to 63.2%. Data flows from west to east.
 
 .. list-table::
    :header-rows: 1
@@ -289,27 +289,37 @@ The outline is about 2,880 x 1,800 um (1.6:1), set from the synthesized area at 
    * - Region
      - x (um)
      - Contents
+   * - west lane
+     - 0 to 43
+     - no rows; write data of the upper line-store pairs
    * - line-store column
-     - 20 to 805
-     - LS0 to LS5 in three mirrored pairs
+     - 43 to 828
+     - LS0 to LS5 in three mirrored pairs, their capture registers in the channels
    * - window
-     - 805 to 1,015
+     - 828 to 1,152
      - ``window``, ``classifier``
    * - coefficient column
-     - 1,015 to 1,800
-     - CM0 to CM5 in three mirrored pairs, ``stall_ctrl`` in the middle channel
+     - 1,152 to 1,936
+     - CM0 to CM5 in three mirrored pairs
+   * - register blocks
+     - 2,036 to 2,365, level with the coefficient channels
+     - capture (E7) and read registers of each coefficient pair, then its staging registers
    * - south band
-     - 20 to 1,800, below the columns
-     - ``pix_in`` and ``line_ctrl`` under the line stores, ``ahb_regs`` and ``coef_cdc`` under the coefficient memories, the west end of the B array
+     - 43 to 1,936, below the columns
+     - ``pix_in``, ``line_ctrl``, ``ahb_regs`` and ``coef_cdc``, the west end of the B array
    * - MAC arrays
-     - 1,800 to 2,860
+     - 1,936 to 2,736
      - R in the north third, G in the middle, B in the south, ``pix_out`` at the east edge
 
-A macro is 784.48 um wide and 191.34 um tall. In each pair the lower macro is mirrored (MX) so that its pins face up, and the upper one is unmirrored with its pins facing down, into a shared channel of about 80 um that holds the capture registers and the input drivers. Pairs stand about 20 um apart, so a column is 6 x 191.34 + 3 x 80 + 2 x 20 = 1,428 um tall. Both columns stand flush against the north edge of the core, and their spare height forms one south band of about 330 um that holds the control units and the west end of the B array. The MAC region must start at or below 55% density, because the clock tree, scan and repair add 15 to 20 points and the product trees are wire-heavy.
+A macro is 784.48 um wide and 191.34 um tall. In each pair the lower macro is mirrored (MX) so that its pins face up, and the upper one is unmirrored with its pins facing down, into a shared channel. Pairs stand 15 um apart, and both columns stand flush against the north edge of the core.
+
+A channel opens only at its two ends, so every wire to its pins passes one of its mouths. A mouth 80 um high is 11 global-routing cells of about 22 horizontal tracks each, after the derating that keeps detailed routing fast. A line-store pair takes its write data by the west mouth, from the lane along the west edge, and sends its 120 captured bits by the east one into the window. Its channels are 80 um high and hold the capture registers, each in one of the two rows beside its ``A_DOUT`` pin. A coefficient pair sends 128 read bits and takes 128 write bits by its east mouth, next to the MAC arrays. Its channel holds no cells, and is 120, 110 and 100 um high from the south, because the lower channels also carry through-routes between the window and the MAC arrays and the lowest one's mouth meets the AHB-Lite bus. East of each coefficient pair, behind a 100 um lane in which the mouth's wires turn, stand its capture (E7) and read registers, then its staging registers, in blocks of 24 rows whose columns are 2.4 um apart. So the line-store column is 6 x 191.34 + 3 x 80 + 2 x 15 = 1,418 um tall and the coefficient column 1,508 um, and the south band under them is 279 and 189 um high.
+
+Global placement keeps every other cell out of the channels (soft blockages) and spreads to 45%, and the MAC region starts at about 40% density. It must start at or below 55%, because the clock tree, scan and repair add 15 to 20 points and the product trees are wire-heavy. Global routing after repair must end without overflow before detailed routing starts. At this outline it ends with about 20 routing-cell edges one or two tracks over their derated capacity, all with free tracks, which ``signoff/pending`` lists.
 
 The pixel input pins sit on the west edge beside the south band, the pixel output pins on the east edge, and the AHB-Lite, scan, clock and reset pins on the south edge, AHB-Lite under the coefficient column and ``pix_clk`` near the center. The pixel taps (510 bits) cross the coefficient column on Metal5 over the macros.
 
-The macros block Metal1 to Metal4. Signals route on Metal2 to Metal5, and TopMetal1 carries the vertical power straps and the block's supply pins. TopMetal2 belongs to the chip grid and is not used. Metal5 straps cross the macros' Metal4 supply pins in a macro grid, and ``VDD!`` and ``VDDARRAY!`` both go to VDD. The static IR drop on each rail must stay within 3%.
+The macros block Metal1 to Metal4. Signals route on Metal2 to Metal5, and TopMetal1 carries the vertical power straps and the block's supply pins. TopMetal2 belongs to the chip grid and is not used. The straps' via stacks take six of the 17 vertical tracks of a routing cell, so the straps stand more than 20 um from the east edges of both columns and the west edge of the coefficient column, where the wires from the mouths turn. Metal5 straps cross the macros' Metal4 supply pins in a macro grid, and ``VDD!`` and ``VDDARRAY!`` both go to VDD. The static IR drop on each rail must stay within 3%.
 
 Clock tree and scan
 -------------------

@@ -33,7 +33,7 @@ set tolerance [expr {round(0.01 * $dbu)}]
 
 # utilization at the start of placement
 # The floorplan's netlist, with each flop at the area of its scan twin, over
-# the core. The target is 62% with the SRAMs, and 1 point either way passes.
+# the core, SRAMs included.
 set area 0.0
 set section 0
 set def [open $results/floorplan.def]
@@ -48,7 +48,11 @@ while {[gets $def line] >= 0} {
 }
 close $def
 set start [expr {100.0 * $area / ($core_width * $core_height)}]
-result [expr {abs($start - 62.0) <= 1.0}] [format "utilization at start %.1f%% (target 62%%)" $start]
+# The outline was set at the RTL freeze for 62%, and 1 point either way
+# passes. The outline is kept since, and a later netlist may fill half a
+# point more: the hclk copy of the coefficient read word after the freeze
+# adds 0.5 points, and the west lane takes 0.5 points of core.
+result [expr {$start >= 61.0 && $start <= 63.5}] [format "utilization at start %.1f%% (62%% at the freeze outline, 61 to 63.5%% on it)" $start]
 
 set placed 0.0
 set cells 0
@@ -79,7 +83,7 @@ foreach inst [$block getInsts] {
     lappend coef_column $entry
   }
 }
-foreach {label column} [list "line-store column" $line_column "coefficient column" $coef_column] {
+foreach {label column expected} [list "line-store column" $line_column {80.0 80.0 80.0} "coefficient column" $coef_column {120.0 110.0 100.0}] {
   set column [lsort -integer -index 0 $column]
   result [expr {[llength $column] == 6}] "$label holds [llength $column] SRAMs (6)"
   if {[llength $column] != 6} continue
@@ -101,10 +105,10 @@ foreach {label column} [list "line-store column" $line_column "coefficient colum
     set space [microns [expr {[lindex $column $index 0] - [lindex $column [expr {$index - 1}] 4]}]]
     if {$index % 2} { lappend channels [format %.1f $space] } else { lappend gaps [format %.1f $space] }
   }
-  result [expr {[tcl::mathfunc::min {*}$channels] >= 75.0 && [tcl::mathfunc::max {*}$channels] <= 85.0}] \
-    "$label pin channels $channels um (about 80)"
-  result [expr {[tcl::mathfunc::min {*}$gaps] >= 15.0 && [tcl::mathfunc::max {*}$gaps] <= 25.0}] \
-    "$label gaps between pairs $gaps um (about 20)"
+  set off [tcl::mathfunc::max {*}[lmap channel $channels target $expected { expr {abs($channel - $target)} }]]
+  result [expr {$off <= 2.0}] "$label pin channels $channels um from the south ($expected)"
+  result [expr {[tcl::mathfunc::min {*}$gaps] >= 12.0 && [tcl::mathfunc::max {*}$gaps] <= 18.0}] \
+    "$label gaps between pairs $gaps um (about 15)"
 }
 set line_column [lsort -integer -index 0 $line_column]
 set coef_column [lsort -integer -index 0 $coef_column]

@@ -143,7 +143,7 @@ foreach query $queries {
 
 foreach {mode sdc} [list func $::env(CHECK_FUNC_SDC) shift $::env(CHECK_SHIFT_SDC)] {
   set ::unmatched {}
-  read_sdc $sdc
+  read_mode_sdc $sdc
   result check_route.sdc.$mode [expr {![llength $::unmatched]}] \
     "$mode constraints match the design ([llength $::unmatched] queries find nothing[first_few $::unmatched])"
 

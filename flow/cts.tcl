@@ -31,10 +31,13 @@ estimate_parasitics -placement
 # SRAM clock pins earlier
 # The SRAM's clock-to-output of 6.4 to 6.6 ns leaves its capture registers
 # about 0.4 ns at the slow corner, so each SRAM clock pin is lifted up the
-# tree until it leads the mean register arrival by 0.3 ns, as far as the
-# skew limit allows. A buffer that drove the SRAM alone goes, and otherwise
-# the pin joins the net above it if that net is below the fanout limit.
+# tree until it leads the mean register arrival by 0.3 ns, and never beyond
+# 0.3 ns before the latest register. Routing spreads the tree by another
+# 0.2 to 0.3 ns, which the 0.6 ns skew target over all sinks must hold. A
+# buffer that drove the SRAM alone goes, and otherwise the pin joins the
+# net above it if that net is below the fanout limit.
 set sram_lead 0.3
+set sram_skew_budget 0.3
 set register_latencies {}
 set sram_pins {}
 foreach entry [clock_sink_latencies pix_clk slow] {
@@ -59,7 +62,7 @@ foreach name $sram_pins {
     set buffer [$driver getInst]
     set upper [[$buffer findITerm A] getNet]
     set upper_arrival [clock_arrival pix_clk slow [get_pins "[$buffer getName]/A"]]
-    if {$latest - $upper_arrival > $clock_skew_limit} break
+    if {$latest - $upper_arrival > $sram_skew_budget} break
     if {[llength [$net getITerms]] == 2} {
       $iterm disconnect
       $iterm connect $upper
@@ -118,17 +121,9 @@ if {[llength $faults] || $gated_trees != $gates} {
 }
 puts "every clock net drives 8 pins or fewer, and each of the $gates gated nets has a tree"
 
-# Repair
-# Hold into the SRAMs is repaired to 0.1 ns beyond the SDC's uncertainty,
-# by an uncertainty on their clock pins that only this session sees.
-set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $macro_master" *] -filter "lib_pin_name == A_CLK"]
-set_clock_uncertainty -hold 0.15 $sram_clock_pins
-repair_timing -setup
-repair_timing -hold
-detailed_placement
-check_placement
+# Repair against the built trees
+repair_all
 estimate_parasitics -placement
-unset_clock_uncertainty -hold $sram_clock_pins
 
 write_db $results/cts.odb
 write_def $results/cts.def
@@ -141,5 +136,5 @@ report_checks -path_delay min -corner fast -group_path_count 5 -fields {fanout c
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 report_stage_figures cts
-read_sdc $::env(SHIFT_SDC)
+read_mode_sdc $::env(SHIFT_SDC)
 report_mode_figures cts shift

@@ -17,7 +17,6 @@ proc read_constraints {} {
 read_constraints
 
 set block [ord::get_db_block]
-set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $macro_master" *] -filter "lib_pin_name == A_CLK"]
 
 # Each net as its pins, their cells' masters and places, so that the nets
 # that an edit touched can be found afterwards.
@@ -35,35 +34,34 @@ proc net_signatures {} {
   return $signatures
 }
 
-# A round runs until 0.05 ns of setup slack is left, and aims at 0.1 ns.
-# Sign-off's own extraction has read within 25 ps of this session's, either
-# way.
+# Sign-off is to see 0.1 ns of setup and 0.05 ns of hold. Its own
+# extraction has read within 25 ps of this session's, either way, so a
+# round runs while less than 0.125 and 0.075 ns are left, and aims at 0.15
+# and 0.08 ns. The slack is read with scan and test mode off, as in func,
+# because with test_mode free hresetn reaches ahb_hreadyout through the
+# reset bypass, a path that no mode has.
 proc slack_missed {} {
-  expr {min([worst_slack -max -corner slow], [worst_slack -max -corner fast]) < 0.05 || \
-    min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < 0}
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+  set missed [expr {min([worst_slack -max -corner slow], [worst_slack -max -corner fast]) < 0.125 || \
+    min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < 0.075}]
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  return $missed
 }
 
-# One round: limits first, then setup, then hold with 0.1 ns more at the
-# SRAM inputs as in the earlier stages. The router keeps the old wires of a
-# net unless they are gone, so every net whose pins changed or moved loses
-# its wires before the incremental routes.
+# One round of repair. The router keeps the old wires of a net unless they
+# are gone, so every net whose pins changed or moved loses its wires before
+# the incremental routes.
 proc repair_round {round} {
   remove_fillers
   extract_corner_parasitics $::reports/eco_parasitics
   read_constraints
-  puts [format "eco round %d before: setup at slow %.3f ns, hold at fast %.3f ns" $round \
-    [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
   if {![slack_missed]} { return 0 }
   set before [net_signatures]
 
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 0.1
-  set_clock_uncertainty -hold 0.15 $::sram_clock_pins
-  repair_timing -hold
-  unset_clock_uncertainty -hold $::sram_clock_pins
-  detailed_placement
-  check_placement
+  repair_all 0.15 0.08
 
   set touched 0
   dict for {name pins} [net_signatures] {
@@ -103,5 +101,5 @@ read_sdc $func_sdc
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} > $reports/eco_setup_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -fields {fanout cap slew} > $reports/eco_hold_paths.txt
 report_stage_figures eco
-read_sdc $::env(SHIFT_SDC)
+read_mode_sdc $::env(SHIFT_SDC)
 report_mode_figures eco shift

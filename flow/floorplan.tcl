@@ -39,26 +39,28 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The core is sized for 62% utilization, SRAMs included, at about 1.6:1.
-# The margins are whole numbers of sites across and rows up, so that cell
-# pins fall on the routing tracks.
-set utilization 0.62
-set aspect 1.6
+# The die stays at the outline of the RTL freeze, 62% starting utilization
+# of its synthesized area at about 1.6:1, so later netlists fill it a little
+# more. The core leaves a 43.2 um lane west of the line-store column,
+# because the column's channels open only at their ends and the write data
+# of the upper pairs climb there. Margins are whole numbers of sites across
+# and rows up, so that cell pins fall on the routing tracks.
 set site_width 0.48
 set row_height 3.78
-set margin_x 20.16
+set die_width 2756.16
+set die_height 1742.58
+set margin_west 43.20
+set margin_east 20.16
 set margin_y 22.68
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-if {$die_width * $die_height > 7.0e6} {
-  error "outline [format %.0f $die_width] x [format %.0f $die_height] um exceeds the 7 mm2 held by the chip"
+set core_width [expr {$die_width - $margin_west - $margin_east}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$utilization > 0.65} {
+  error [format "the netlist fills %.1f%% of the frozen outline, more than the 65%% it may start at" [expr {100.0 * $utilization}]]
 }
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+  -core_area [list $margin_west $margin_y [expr {$margin_west + $core_width}] [expr {$margin_y + $core_height}]]
 
 puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 puts [format "area: cells %.0f um2 with scan flops, SRAMs %.0f um2, start utilization %.1f%%" \
@@ -99,25 +101,41 @@ if {[dict size $line_stores] != 6 || [dict size $coef_memories] != 6} {
 set master [$db findMaster $macro_master]
 set macro_width [expr {double([$master getWidth]) / $dbu}]
 set macro_height [expr {double([$master getHeight]) / $dbu}]
-set channel 80.0
-set pair_gap 20.0
-set window_width 210.0
-set pair_height [expr {2 * $macro_height + $channel}]
-set column_height [expr {3 * $pair_height + 2 * $pair_gap}]
+
+# A channel opens only at its ends, so all its wires pass its two mouths,
+# each 11 global-routing cells of 22 tracks in 80 um. A line-store pair
+# takes its write data by the west mouth and sends 120 captured bits out
+# of the east one. A coefficient pair sends its 128 read bits and takes
+# its 128 write bits by the east mouth, next to the MAC arrays, which
+# takes 100 um. The lower pairs also carry through-routes between the
+# window and the MAC arrays, and the lowest one's mouth meets the AHB-Lite
+# bus from the south edge, so the channels are 120, 110 and 100 um from the
+# south. The window between the columns holds the window
+# and classifier, whose read multiplexer otherwise spills into the
+# channels. The coefficient column starts on a global-routing cell edge
+# (15 tracks of 0.48 um), so its pin rows meet whole cells.
+set line_channels {80.0 80.0 80.0}
+set coef_channels {120.0 110.0 100.0}
+set pair_gap 15.0
+set window_width 320.0
+set gcell 7.2
 set core_top [expr {$margin_y + $core_height}]
-set column_bottom [expr {$core_top - $column_height}]
-set line_column_left $margin_x
-set coef_column_left [expr {ceil(($margin_x + $macro_width + $window_width) / $site_width) * $site_width}]
-if {$column_bottom < $margin_y + 100.0} {
-  error "core height [format %.1f $core_height] um leaves no south band under the SRAM columns"
-}
-if {$coef_column_left + $macro_width > $margin_x + $core_width - 400.0} {
+set line_column_left $margin_west
+set coef_column_left [expr {ceil(($margin_west + $macro_width + $window_width) / $gcell) * $gcell}]
+if {$coef_column_left + $macro_width > $margin_west + $core_width - 400.0} {
   error "core width [format %.1f $core_width] um leaves no room for the MAC arrays"
 }
 
-foreach {column left} [list $line_stores $line_column_left $coef_memories $coef_column_left] {
+# pairs of each column from the south, as {left lower_y channel below_another}
+set columns {}
+foreach {column left channels} [list $line_stores $line_column_left $line_channels $coef_memories $coef_column_left $coef_channels] {
+  set column_height [expr {6 * $macro_height + [tcl::mathop::+ {*}$channels] + 2 * $pair_gap}]
+  set lower_y [expr {$core_top - $column_height}]
+  if {$lower_y < $margin_y + 100.0} {
+    error "core height [format %.1f $core_height] um leaves no south band under the SRAM columns"
+  }
   for {set pair 0} {$pair < 3} {incr pair} {
-    set lower_y [expr {$column_bottom + $pair * ($pair_height + $pair_gap)}]
+    set channel [lindex $channels $pair]
     set upper_y [expr {$lower_y + $macro_height + $channel}]
     set lower [dict get $column [expr {2 * $pair}]]
     set upper [dict get $column [expr {2 * $pair + 1}]]
@@ -127,6 +145,8 @@ foreach {column left} [list $line_stores $line_column_left $coef_memories $coef_
     $upper setOrient R0
     $upper setLocation [expr {round($left * $dbu)}] [expr {round($upper_y * $dbu)}]
     $upper setPlacementStatus LOCKED
+    lappend columns [list $left $lower_y $channel [expr {$pair < 2}]]
+    set lower_y [expr {$upper_y + $macro_height + $pair_gap}]
   }
 }
 
@@ -135,13 +155,24 @@ foreach {column left} [list $line_stores $line_column_left $coef_memories $coef_
 # the pins from the channel.
 cut_rows -halo_width_x 5 -halo_width_y 5
 
-# The 20 um gaps between pairs face pinless macro edges on both sides and
+# The 15 um gaps between pairs face pinless macro edges on both sides and
 # can only be reached along the column, so no cell is placed there.
-foreach left [list $line_column_left $coef_column_left] {
-  for {set pair 0} {$pair < 2} {incr pair} {
-    set gap_bottom [expr {$column_bottom + $pair * ($pair_height + $pair_gap) + $pair_height}]
-    create_blockage -region [list $left $gap_bottom [expr {$left + $macro_width}] [expr {$gap_bottom + $pair_gap}]]
-  }
+foreach entry $columns {
+  lassign $entry left lower_y channel below_another
+  if {!$below_another} continue
+  set gap_bottom [expr {$lower_y + 2 * $macro_height + $channel}]
+  create_blockage -region [list $left $gap_bottom [expr {$left + $macro_width}] [expr {$gap_bottom + $pair_gap}]]
+}
+
+# Channels
+# Each pair channel opens only at its ends, so a cell of another unit placed
+# inside turns it into a through-route and global routing overflows at its
+# mouths. A soft blockage keeps global placement out of it, and placement
+# puts only the capture registers of its own line stores there.
+foreach entry $columns {
+  lassign $entry left lower_y channel
+  set channel_bottom [expr {$lower_y + $macro_height}]
+  create_blockage -soft -region [list $left $channel_bottom [expr {$left + $macro_width}] [expr {$channel_bottom + $channel}]]
 }
 
 # Tie cells

@@ -18,10 +18,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Metal1 rails feed vertical TopMetal1 straps, which are also the block's
 # supply pins. TopMetal2 belongs to the chip grid. The straps are 2.2 um
 # wide and alternate VDD and VSS 37.8 um apart, so their via stacks take
-# about 6% of the vertical signal tracks.
+# about 6% of the vertical signal tracks, and six of the 17 in a routing
+# cell that holds one. The offset keeps them more than 20 um from the east
+# edges of both columns and the west edge of the coefficient column, where
+# the wires from the channel mouths turn.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -spacing 35.6
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 26.8 -spacing 35.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grid

@@ -37,6 +37,139 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: [llength $scan_flops]"
 
+# Capture registers at the SRAM pins
+# The SRAM's clock-to-output leaves its capture registers little of the
+# period, so each line store's capture registers stand in its channel, in
+# the two rows next to its pin edge and each beside its A_DOUT pin. The
+# coefficient memories' read and write bits leave and enter by the east
+# mouth of their channel, next to the MAC arrays. The capture (E7) and
+# read registers of a pair stand in a block east of it, where the
+# broadcast starts, and the staging registers of the write word in a block
+# beside it, both behind a 100 um lane that keeps the mouth free for the
+# routes that turn there. All of these are held while the rest is spread,
+# and legalized with it.
+proc capture_flops {macro pattern} {
+  set flops {}
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {[[$load getMTerm] getName] ne "D" || ![string match $pattern [$inst getName]]} continue
+      set box [$iterm getBBox]
+      lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] $inst]
+    }
+  }
+  lsort -integer -index 0 $flops
+}
+proc snap {value grid origin} {
+  expr {$origin + round(double($value - $origin) / $grid) * $grid}
+}
+
+set core [$block getCoreArea]
+set site [expr {round(0.48 * $dbu)}]
+set row [expr {round(3.78 * $dbu)}]
+set halo [expr {round(5.0 * $dbu)}]
+set held {}
+set line_capture 0
+set coef_capture 0
+set coef_pairs {}
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne $macro_master} continue
+  set box [$macro getBBox]
+  if {[string match *u_line_bank* [$macro getName]]} {
+    # rows next to the pin edge: above a mirrored macro, below an upright one
+    set flops [capture_flops $macro *capture*]
+    if {[$macro getOrient] eq "MX"} {
+      set first [expr {[$core yMin] + int(ceil(double([$box yMax] + $halo - [$core yMin]) / $row)) * $row}]
+      set rows [list $first [expr {$first + $row}]]
+    } else {
+      set last [expr {[$core yMin] + int(floor(double([$box yMin] - $halo - [$core yMin]) / $row)) * $row - $row}]
+      set rows [list $last [expr {$last - $row}]]
+    }
+    set ends [list [$box xMin] [$box xMin]]
+    set index 0
+    foreach entry $flops {
+      lassign $entry pin_x pin_y inst
+      set lane [expr {$index % 2}]
+      set width [[$inst getMaster] getWidth]
+      set x [snap [expr {$pin_x - $width / 2}] $site [$core xMin]]
+      set x [expr {max($x, [lindex $ends $lane])}]
+      $inst setOrient R0
+      $inst setLocation $x [lindex $rows $lane]
+      $inst setPlacementStatus FIRM
+      lset ends $lane [expr {$x + $width}]
+      lappend held $inst
+      incr index
+      incr line_capture
+    }
+  } else {
+    # the pair's two macros share one block, found by the channel between them
+    set pair [expr {[regexp {g_mem\\?\[(\d+)\\?\]} [$macro getName] -> k] ? $k / 2 : -1}]
+    dict lappend coef_pairs $pair $macro
+  }
+}
+# Registers in a block of rows centred on a channel, filled column by
+# column away from the column of macros: east from x when step is 1, west
+# from it when step is -1. Columns stand 2.4 um apart, so that Metal2
+# keeps five free tracks between them for the wires that cross the block.
+proc place_block {flops x centre step {rows 24}} {
+  set y0 [snap [expr {$centre - $rows * $::row / 2}] $::row [$::core yMin]]
+  set index 0
+  set pitch [column_pitch $flops]
+  if {$step < 0} { set x [expr {$x - $pitch}] }
+  foreach entry $flops {
+    set inst [lindex $entry 2]
+    if {$index > 0 && $index % $rows == 0} { set x [expr {$x + $step * $pitch}] }
+    $inst setOrient [expr {(($index % $rows) % 2) ? "MX" : "R0"}]
+    $inst setLocation $x [expr {$y0 + ($index % $rows) * $::row}]
+    $inst setPlacementStatus FIRM
+    lappend ::held $inst
+    incr index
+  }
+  return $index
+}
+proc column_pitch {flops} {
+  expr {[tcl::mathfunc::max {*}[lmap entry $flops {[[lindex $entry 2] getMaster] getWidth}]] + 5 * $::site}
+}
+
+# The flops that drive a macro's A_DIN pins, as {x y inst} by pin position.
+proc staging_flops {macro pattern} {
+  set flops {}
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DIN* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match $pattern [[$driver getInst] getName]]} continue
+    set box [$iterm getBBox]
+    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$driver getInst]]
+  }
+  lsort -integer -index 0 $flops
+}
+
+set staging 0
+set lane [expr {round(100.0 * $dbu)}]
+dict for {pair macros} $coef_pairs {
+  set capture {}
+  set stage {}
+  set bottom {}
+  set top {}
+  foreach macro $macros {
+    set box [$macro getBBox]
+    lappend bottom [$box yMin]
+    lappend top [$box yMax]
+    lappend capture {*}[capture_flops $macro *pipe_q*] {*}[capture_flops $macro *read_q*]
+    lappend stage {*}[staging_flops $macro *stage_q*]
+  }
+  set left [tcl::mathfunc::min {*}[lmap macro $macros {[$macro getBBox] xMin}]]
+  set right [tcl::mathfunc::max {*}[lmap macro $macros {[$macro getBBox] xMax}]]
+  set centre [expr {([tcl::mathfunc::min {*}$top] + [tcl::mathfunc::max {*}$bottom]) / 2}]
+  set x [snap [expr {$right + $lane}] $site [$core xMin]]
+  set count [place_block [lsort -integer -index 0 $capture] $x $centre 1]
+  incr coef_capture $count
+  set x [expr {$x + int(ceil($count / 24.0)) * [column_pitch $capture]}]
+  incr staging [place_block [lsort -integer -index 0 $stage] $x $centre 1]
+}
+puts "registers held at the SRAMs: $line_capture capture registers of the line stores, $coef_capture of the coefficient memories, $staging staging registers"
+
 # First placement, for the chains
 # Cells spread to half of the free rows at most, which keeps the MAC region
 # below the 55% it may start at and leaves room for the clock tree, scan and
@@ -198,8 +331,14 @@ foreach order $orders {
 }
 
 # pins near their logic, then the full placement
+# The full placement spreads to 45%, which the MAC region has room for and
+# which thins the cells beside the coefficient column, where the wires of
+# the channel mouths and of the AHB-Lite bus meet.
 source flow/pins.tcl
-global_placement -timing_driven -routability_driven -density 0.50
+global_placement -timing_driven -routability_driven -density 0.45
+
+# The capture registers are legalized with the rest from here on.
+foreach inst $held { $inst setPlacementStatus PLACED }
 
 # repair
 estimate_parasitics -placement

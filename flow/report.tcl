@@ -52,6 +52,21 @@ proc broadcast_paths {} {
   list [get_cells {u_coef_bank.*pipe_q*}] [get_cells {u_mac_*phase0_q* u_mac_*phase1_q*}]
 }
 
+# Worst slack from each SRAM's A_DOUT pins to the registers they feed, as
+# {macro setup_slow setup_fast hold_slow hold_fast}.
+proc sram_read_figures {} {
+  set found {}
+  foreach macro [get_cells -filter "ref_name == $::macro_master" *] {
+    set outputs [get_pins -of_objects $macro -filter "lib_pin_name =~ A_DOUT*"]
+    set entry [list [get_full_name $macro]]
+    foreach {kind corner} {max slow max fast min slow min fast} {
+      lappend entry [worst_path_slack $outputs [all_registers -data_pins] $kind $corner]
+    }
+    lappend found $entry
+  }
+  lsort -index 0 $found
+}
+
 proc cell_figures {} {
   set cells 0
   set area 0.0
@@ -63,6 +78,18 @@ proc cell_figures {} {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
   list $cells $area
+}
+
+# Another mode's SDC read into the same session leaves the port delays of
+# the last one on ports that it does not name, such as hresetn, which has
+# an input delay in func only. They go first, clock by clock.
+proc read_mode_sdc {sdc} {
+  foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    unset_input_delay -clock $name [all_inputs]
+    unset_output_delay -clock $name [all_outputs]
+  }
+  read_sdc $sdc
 }
 
 # The stage's figures in the mode of the SDC last read
@@ -86,6 +113,10 @@ proc report_stage_figures {stage} {
   set paths [find_timing_paths -to $sram_inputs -path_delay min -corner fast -group_path_count 1 -sort_by_slack]
   if {[llength $paths]} {
     puts [format "figure %s func: hold into the SRAMs at fast %.3f ns" $stage [get_property [lindex $paths 0] slack]]
+  }
+  foreach entry [sram_read_figures] {
+    lassign $entry macro setup_slow setup_fast hold_slow hold_fast
+    puts "figure $stage func: read path of $macro setup at slow $setup_slow ns, at fast $setup_fast ns, hold at slow $hold_slow ns, at fast $hold_fast ns"
   }
   foreach clock {pix_clk hclk} {
     lassign [clock_tree_figures $clock slow] insertion skew sinks

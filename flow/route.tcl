@@ -12,7 +12,6 @@ unset_case_analysis [get_ports test_mode]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $macro_master" *] -filter "lib_pin_name == A_CLK"]
 
 # SRAM antenna diodes
 # The SRAM's LEF gives no antenna figures, so the router can leave a long
@@ -65,6 +64,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
+file copy -force $reports/route_congestion.rpt $reports/route_congestion_first.rpt
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
@@ -73,16 +73,39 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 # repair on the global routes
-set_clock_uncertainty -hold 0.15 $sram_clock_pins
 global_route -start_incremental
-repair_design
-repair_timing -setup
-repair_timing -hold
-detailed_placement
+repair_all
 global_route -end_incremental
-unset_clock_uncertainty -hold $sram_clock_pins
+
+# Global routes again, from scratch, so that what the repairs added is
+# routed with the rest and the overflow left is measured. The congestion
+# report lists every gcell edge over its capacity with the tracks it lacks.
+proc route_overflow {report} {
+  if {![file exists $report]} { error "global routing wrote no congestion report $report" }
+  set edges 0
+  set tracks 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {congestion:(\d+)} $line -> short]} {
+      incr edges
+      incr tracks $short
+    }
+  }
+  close $file
+  list $edges $tracks
+}
+set first_overflow [route_overflow $reports/route_congestion_first.rpt]
+file delete -force $reports/route_congestion_final.rpt
+# Each net counts alike here, so that congestion alone decides the detours.
+# The full route ends once no edge is short of real tracks, and an empty
+# incremental session then reroutes the nets around the edges still over
+# their derated capacity.
+global_route -congestion_iterations 100 -critical_nets_percentage 0 -congestion_report_file $reports/route_congestion_final.rpt -verbose
+global_route -start_incremental
+global_route -end_incremental
 estimate_parasitics -global_routing
-check_placement
+set final_overflow [route_overflow $reports/route_congestion_final.rpt]
+puts "figure global_route: overflow [lindex $first_overflow 0] edges short by [lindex $first_overflow 1] tracks on the first routes, [lindex $final_overflow 0] edges short by [lindex $final_overflow 1] tracks after repair"
 
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
@@ -95,10 +118,28 @@ unset_case_analysis [get_ports test_mode]
 write_db $results/global_route.odb
 write_def $results/global_route.def
 
-# Detailed routing starts only where a trial route of a copy says that it
-# will end clean, and with setup nearly met. The estimate on global routes
+# Detailed routing starts only with no overflow on the global routes, where
+# a trial route of a copy says that it will end clean, and with setup
+# nearly met. The estimate on global routes
 # reads up to 0.3 ns worse than extraction, and one repair round on
 # extracted wires takes up about that much.
+# An overflow that signoff/pending lists, with its figure and cause, lets
+# the stage go on, and a listed one that is gone stops it.
+set pending_overflow ""
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  foreach line [split [read $file] "\n"] {
+    regexp {^\s*route\.global_overflow\s+(.*)$} $line -> pending_overflow
+  }
+  close $file
+}
+if {[lindex $final_overflow 0] > 0 && $pending_overflow eq ""} {
+  error "global routing ends with [lindex $final_overflow 0] gcell edges over capacity, see $reports/route_congestion_final.rpt"
+} elseif {[lindex $final_overflow 0] > 0} {
+  puts "PENDING global routing ends with [lindex $final_overflow 0] gcell edges over their derated capacity by [lindex $final_overflow 1] tracks: $pending_overflow"
+} elseif {$pending_overflow ne ""} {
+  error "signoff/pending lists route.global_overflow, but global routing ends without overflow: remove the row"
+}
 if {![routable $reports/route_trial.rpt]} {
   error "the trial route does not end clean, see $reports/route_trial.rpt"
 }
@@ -126,5 +167,5 @@ read_sdc $func_sdc
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} > $reports/route_setup_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -fields {fanout cap slew} > $reports/route_hold_paths.txt
 report_stage_figures route
-read_sdc $::env(SHIFT_SDC)
+read_mode_sdc $::env(SHIFT_SDC)
 report_mode_figures route shift

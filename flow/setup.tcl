@@ -45,3 +45,19 @@ set scan_twins {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
+
+# Repair against the constraints read last: limits, setup, then hold. Hold
+# into the SRAMs is repaired to 0.1 ns beyond the SDC's uncertainty, which
+# their hold times at the fast corner need, by an uncertainty on their clock
+# pins that only this session sees.
+# Margins left empty keep the repair's own.
+proc repair_all {{setup_margin {}} {hold_margin {}}} {
+  set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $::macro_master" *] -filter "lib_pin_name == A_CLK"]
+  repair_design
+  repair_timing -setup {*}[expr {$setup_margin eq "" ? {} : [list -setup_margin $setup_margin]}]
+  set_clock_uncertainty -hold 0.15 $sram_clock_pins
+  repair_timing -hold {*}[expr {$hold_margin eq "" ? {} : [list -hold_margin $hold_margin]}]
+  unset_clock_uncertainty -hold $sram_clock_pins
+  detailed_placement
+  check_placement
+}
