@@ -173,6 +173,8 @@ check-macro-reset: $(CHECK_NETLIST)
 # sign-off command
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_ARGS passes --record or --release to the whole run of make signoff
+SIGNOFF_ARGS ?=
 signoff_run = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 .PHONY: test early check-macro-reset ci-flow signoff
@@ -190,11 +192,11 @@ early: $(FLOW_DIR)/place.odb
 FINAL_DB := $(FLOW_DIR)/final.odb
 signoff: finish handoff
 	@status=0; \
-	for target in check_floorplan check_clock check_route; do \
+	for target in check_floorplan check_clock check_route check-handoff; do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; \
 	for target in scan-sim xprop-sim latency; do \
 	  $(MAKE) --no-print-directory $$target NETLIST=$(FINAL_DB) || status=1; done; \
-	$(signoff_run) || status=1; \
+	$(signoff_run) $(SIGNOFF_ARGS) || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every step ended without a failure"; \
 	else echo "make signoff: a step failed, see above"; fi; exit $$status
 
