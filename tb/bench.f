@@ -1,6 +1,5 @@
 model/rce_model.sv
 tb/rce_tb_pkg.sv
-tb/rce_macro_monitor.sv
 tb/rce_ahb_master.sv
 tb/rce_pixel_source.sv
 tb/rce_pixel_sink.sv

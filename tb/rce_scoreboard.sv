@@ -219,7 +219,6 @@ module rce_scoreboard
     end
     pixels.push_back(data);
     width = frames[index].width;
-    fill_width = width;
     height = frames[index].height;
     if (eol !== ((in_count % width) == width - 1))
       raise_flag(FLAG_EOL);
