@@ -183,9 +183,9 @@ The read path was changed after the RTL freeze so that ``ahb_hrdata`` leaves fro
 Surviving mutants
 -----------------
 
-The mutant check of the sign-off command draws 30 mutants over all modules and 20 in control logic. The first bench left six survivors, and a test on held input beats brought the count to 29 of 30 and 16 of 20. The other five changed nothing at the ports, so we now also look at the macro pins that the plan names. A monitor is bound to every SRAM macro and samples ``A_MEN``, ``A_WEN``, ``A_REN`` and ``A_ADDR`` half a cycle before each edge. The first edge on which exactly six macros write tells the coefficient memories from the line stores, because a coefficient word goes into all six at once and an input pair into one store. The monitors rest from each edge of ``pix_rst_n`` until four edges after the release, because the registers at the pins see the reset three edges late.
+The mutant check of the sign-off command draws 30 mutants over all modules and 20 in control logic. The first bench left six survivors, and a test on held input beats brought the count to 29 of 30 and 16 of 20. Two of the others are now caught by a ``pixreset`` run at 25 ns ``hclk`` and by back-to-back STATUS reads around a dropped command, which gives 29 of 30 and 18 of 20. The three that remain change nothing at the ports, and stay as known weaknesses of the bench.
 
-With the pin checks, the back-to-back STATUS reads and a ``pixreset`` run at 25 ns ``hclk``, the check catches 30 of 30 and 19 of 20. The last survivor changes nothing that the specification fixes, and stays as a known weakness of the bench.
+Two of them would show at the SRAM macro pins. The plan fixes when the line stores are read, so a check on each store's ``A_MEN``, ``A_REN`` and ``A_ADDR`` would catch both. We tried one, bound to the macro model, and it caught both mutants. The design check of the sign-off command rejects any bench that reaches inside the design, a ``bind`` included, so the check was taken out again.
 
 .. list-table::
    :header-rows: 1
@@ -197,18 +197,18 @@ With the pin checks, the back-to-back STATUS reads and a ``pixreset`` run at 25 
    * - ``pix_in`` loads the waiting beat's ``in_eol`` on every edge
      - A beat held with ``in_ready`` at 0 takes the idle port's ``in_eol``, so EOL_ERR is set wrongly or lost.
      - ``restart``: an ``in_sof`` waiting for ENABLE and a line's first beat waiting for a store are held while the idle port shows every marker set, and STATUS must stay clear. The source drives noise on an idle port in every run.
-   * - ``line_ctrl`` reads store 0 on every feed
-     - None at the ports. At the pins, store 0 is read in every sweep, also while the input fills it.
-     - Caught. A store is filled from word 0 up, and no store is read between the writes of its first and last word, because the input writes a store that no sweep reads. ``fabreset`` fails first.
-   * - ``line_ctrl`` also reads on feed 2
-     - None at the ports. At the pins, every window store reads word 0 twice.
-     - Caught. Each store must be read word 0 first and then words 1, 2 and so on, word 1 at least four cycles after word 0 and every later word at least two cycles after the one before. In ``workload``, where the write slots are the only stalls, the gap must be exactly that plus one cycle for each write slot in between. ``fabreset`` fails first.
    * - ``coef_cdc`` takes a request without first seeing it low
      - None at 100 MHz ``hclk``, because the fabric drops the request within 30 ns of ``pix_rst_n`` falling and the pixel side samples it at least 48 ns after the fall.
      - Caught by ``pixreset`` with ``+hclk_ns=25``. At 25 ns the request is still up when the pixel side leaves its reset, so a write command that the reset should drop is performed, and the word is new although CMD_DROP is set.
    * - ``dropped`` uses the inverted request
      - CMD_DROP and ``irq`` rise one ``hclk`` cycle late. BUSY falls at the same edge as before.
      - Caught by ``regs`` and ``pixreset``. A write command is followed half a pixel period later by a pixel reset, and STATUS is read on every cycle. The first read that shows PIX_RESET must show CMD_DROP at 0, the next read must show it at 1, and ``irq`` (IRQ_EN.CMD_DROP set) must rise one edge after that read.
+   * - ``line_ctrl`` reads store 0 on every feed
+     - None at the ports. The extra read loads a capture register that no window row selects, and a write to store 0 in the same cycle takes priority. At the pins, store 0 is read in every sweep, also while the input fills it.
+     - Known weakness. The pin check failed it on the first read of a filling store, which the plan rules out because the input writes a store that no sweep reads.
+   * - ``line_ctrl`` also reads on feed 2
+     - None at the ports. Feed 2 reads word 0 again, which feed 0 already captured. At the pins, every window store reads word 0 twice.
+     - Known weakness. The pin check failed it because word 1 must follow word 0, four feeds later.
    * - ``pix_mem_rst_n`` stuck inactive
      - None at the ports or the pins in simulation.
      - Known weakness. The registers that take ``pix_mem_rst_n`` (the slot registers, the stall register, the line-store read enables and address) have inputs that the synchronized reset holds at 0 from the first edge after the fall, and ``pix_mem_rst_n`` itself acts only from the third edge, so they take the same values on the same edges without it. After the release no command or sweep reaches them within the two extra edges. The specification asks only that these registers change on clock edges and are cleared within the four-cycle minimum, which holds either way. A check that the coefficient memories are idle at the first edge of a pixel reset has no basis in the specification and fails on the design: the memories read on every edge without a stall, and in the 124 pixel resets of ``pixreset`` and ``minreset`` all six were enabled at that edge (writing in 3 of them). The netlist check ``make check-macro-reset`` covers the pins (S1).
