@@ -18,6 +18,7 @@ export FUNC_SDC
 export SHIFT_SDC
 # options of the layout tool's own that the layout scripts ask for
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
+export VIEW_HOOKS := tools/view_hooks.tcl
 
 .PHONY: synth floorplan pdn place cts route eco finish handoff check_floorplan check_clock check_route FORCE
 .DELETE_ON_ERROR:
@@ -101,7 +102,7 @@ $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v &: $(FLOW_DIR)/final.odb flow/handoff.tcl
 	$(call handoff_part,layout)
 
-$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef &: $(FLOW_DIR)/final.odb flow/handoff.tcl flow/report.tcl $(FUNC_SDC)
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef &: $(FLOW_DIR)/final.odb flow/handoff.tcl flow/report.tcl $(VIEW_HOOKS) $(FUNC_SDC)
 	$(call handoff_part,$*)
 
 $(HANDOFF_DIR)/$(TOP)_func.sdc: $(FUNC_SDC)

@@ -12,6 +12,7 @@ set part $::env(HANDOFF_PART)
 set work $handoff/work/$part
 file mkdir $handoff $work
 source flow/report.tcl
+source $::env(VIEW_HOOKS)
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
@@ -53,6 +54,7 @@ switch -- $part {
     set ::clock_tree_built 1
     read_sdc $work/jimenor_rce_views.sdc
 
+    timing_view_settings
     write_timing_model -corner $part -library_name jimenor_rce_$part $handoff/jimenor_rce_$part.lib
   }
   func - shift {
