@@ -12,3 +12,6 @@ layout = $(LAYPNR) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit $(1) > $
 
 layout_version = $(LAYPNR) -version
 synthesis_version = $(GATESYN) --version
+
+# the team's commands, which CI requires on the machine
+team_commands = $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK)
