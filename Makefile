@@ -178,7 +178,11 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 signoff_run = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
-.PHONY: test early check-macro-reset ci-flow signoff
+.PHONY: test early check-macro-reset ci-flow signoff tool-commands
+
+# the commands of the team's tools, which tools/ names
+tool-commands:
+	@echo $(team_commands)
 
 # the project's test command
 test:
