@@ -162,6 +162,19 @@ congestion-maps:
 	  -rd title='global routes after repair: {edges} edges short by {short} tracks' || status=1; \
 	exit $$status
 
+# The stall net and the coefficient broadcast on the parasitics of a sign-off
+# run, each corner in a session of its own
+MEASURE_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
+.PHONY: measure-nets
+measure-nets: $(CHECK_DB)
+	@status=0; for corner in slow fast; do \
+	  spef=$$(ls $(MEASURE_SPEF_DIR)/$${corner}_*.spef 2>/dev/null | head -1); \
+	  CHECK_DB=$(CHECK_DB) CHECK_FUNC_SDC=$(CHECK_FUNC_SDC) MEASURE_CORNER=$$corner MEASURE_SPEF=$${spef:-$(MEASURE_SPEF_DIR)/$$corner.spef} \
+	    MEASURE_REPORT=$(REPORTS_DIR)/measure_nets_$$corner.txt \
+	    $(call layout,flow/measure_nets.tcl,$(FLOW_DIR)/measure_nets_$$corner.log) || status=1; \
+	  grep -E '^(FAIL|PASS)' $(FLOW_DIR)/measure_nets_$$corner.log || { echo "FAIL measure-nets stopped at $$corner, see $(FLOW_DIR)/measure_nets_$$corner.log"; status=1; }; \
+	done; exit $$status
+
 # own checks on netlists
 include tests/checks.mk
 -include tools/equiv.mk
