@@ -180,6 +180,51 @@ The read path was changed after the RTL freeze so that ``ahb_hrdata`` leaves fro
      - Text. The interface gives the bound of 24 ``hclk`` cycles at the nominal clocks, which the bench checks.
      - ``regs``
 
+Findings on the signed-off design
+---------------------------------
+
+Reading the design that first reached SIGNOFF PASS (runs r05 and r06, layout of r03) as a chip team reads a block before accepting it gave the faults below. Each was answered in runs r07 and r08.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Detailed routing started with 10,822 tracks of global-route overflow over the derated capacity (48 edges short of real tracks at the middle SRAM pair), against the flow's own rule. Placement had filled the pair channels, which open only at their ends, with cells of other units, so they became through-routes.
+     - high
+     - Floorplan reshaped at the frozen outline (west lane, wider window, taller coefficient channels, soft blockages over the channels), the SRAM registers placed beside their macros, and a route stage that reroutes after repair and stops on any overflow that ``signoff/pending`` does not list. About 20 edges stay one or two tracks over the derated capacity, none short of real tracks, and are listed.
+     - route stage, r07
+   * - L2
+     - The worst setup path ran from a ``pix_clk`` register through the read multiplexer to ``ahb_hrdata``, so the block's timing view would give an AHB-Lite output an arc from ``pix_clk``.
+     - high
+     - ``COEF_RDATAn`` became ``hclk`` registers loaded by the synchronized acknowledge (review C1 to C13), and ``ahb_hrdata`` leaves from ``hclk`` logic only.
+     - sign-off ``crossings`` and ``slack``, ``make check-handoff`` (no AHB-Lite arc from ``pix_clk``)
+   * - L3
+     - ``hresetn`` was bounded by an 8.0 ns maximum delay with removal false-pathed, although it is released synchronously to ``hclk`` and the address-phase registers take it straight from the port, so about 4.5 ns remain and removal is a real check.
+     - medium
+     - ``hresetn`` has the AHB-Lite input budget on ``hclk`` in func (5.0 ns maximum, 0.0 minimum), so recovery and removal are timed at both corners. Its maximum delay and hold false path are gone from func, and shift keeps the asynchronous treatment.
+     - sign-off ``slack`` (recovery and removal items), ``fabreset``
+   * - L4
+     - The line-store capture registers stood up to 700 um from their macros and kept about 0.10 ns of setup after the ECO.
+     - medium
+     - Each stands in its channel beside its ``A_DOUT`` pin. The coefficient capture and read registers stand in a block east of their pair, where the broadcast starts.
+     - stage figures per macro (0.31 to 0.45 ns at the slow corner, r07)
+   * - L5
+     - Five mutants survived the bench.
+     - medium
+     - Tests for each, within what the design check allows (see below). Three survive, each with its reason.
+     - sign-off ``mutants``
+   * - L6
+     - The ECO aimed at 0.10 ns of setup and landed 0.064 ns at sign-off.
+     - low
+     - The ECO runs until 0.125 ns of setup and 0.075 ns of hold are left, read with scan and test mode off as in func, and aims at 0.15 and 0.08 ns.
+     - sign-off ``slack``, r08
+
 Surviving mutants
 -----------------
 

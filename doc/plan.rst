@@ -326,6 +326,8 @@ Clock tree and scan
 
 ``pix_clk`` reaches every register and macro clock pin within 3.0 ns at the slow corner, with 0.6 ns of skew over all of them, because the scaler and the timing controller register our ports off the same tree. Pipeline registers sit behind ``clock_gate`` instances of 16 to 64 flops each. The IHP fanout limit of 8 binds clock nets too, and the tree builder can leave a net of ten sinks or fewer without a tree, so no gated net is that small and every gated net is checked for a tree after clock tree synthesis.
 
+The SRAM's clock-to-output of 6.4 to 6.6 ns at the slow corner leaves its capture registers about 0.4 ns, so each SRAM clock pin is lifted up the tree until it leads the mean register arrival by 0.3 ns, and never beyond 0.3 ns before the latest register. The lead takes 0.3 ns from setup at the SRAM inputs, which have about 5 ns to spare, and gives it to the read path. Hold moves the same way: the SRAM inputs gain 0.3 ns, and the capture registers lose it but keep more than 2 ns at the fast corner, because the clock-to-output is long. The lead's real cost is skew, since it counts in the 0.6 ns over all sinks. In run r07 the SRAM clock pins arrive at 1.70 to 1.86 ns against a latest register at 2.11 ns (skew 0.42 ns), the read paths keep 0.31 to 0.45 ns of setup at the slow corner and 2.10 to 2.19 ns of hold at the fast one, and hold into the SRAMs keeps 0.25 ns at the fast corner after the repair, which pads it to 0.1 ns beyond the uncertainty.
+
 There are 16 scan chains, 15 in the pixel domain and one in the fabric domain, stitched by location and never ending on a synchronizer's first stage. Scan flops replace plain ones after the floorplan.
 
 Verification
