@@ -59,21 +59,61 @@ Checking the views
 Placement in the chip
 ---------------------
 
-The block is a rectangle of about 1.6:1 that fits the 7 mm2 that the chip floorplan holds for it. The pixel input pins are on the west edge, next to the scaler that abuts it. The pixel output pins are on the east edge, facing the timing controller across a channel. AHB-Lite, scan, the interrupt, both clocks and both resets are on the south edge. TopMetal2 is left free for the chip grid, so the chip's straps may cross the block anywhere.
+The block is a rectangle of 2,756.16 x 1,742.58 um (4.80 mm2, 1.58:1), placed unrotated (R0), so that its pin edges face the units the plan puts beside it. The pixel input pins are on the west edge beside the south band, next to the scaler that abuts it. The pixel output pins are on the middle half of the east edge, facing the timing controller across a channel. AHB-Lite, the interrupt and ``hclk`` and ``hresetn`` are on the south edge under the coefficient column (x 1,152 to 1,936 um), scan along the whole south edge, and ``pix_clk`` and ``pix_rst_n`` at the middle of the south edge. Signal pins on the west and east edges are on Metal3, and those on the south edge on Metal4.
+
+The block uses Metal1 to TopMetal1 everywhere, and its LEF obstructs those layers over the whole die. Only TopMetal2 may route over it. The chip keeps its own cells out of the block outline.
 
 Power
 -----
 
-The block has one supply, VDD and VSS, on vertical TopMetal1 straps that end in block pins along the full height. The chip grid must connect to every strap from TopMetal2. The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are both tied to VDD inside the block. The static IR drop limit of 3% per rail is the block's share, measured from its TopMetal1 pins, so the chip's own drop down to those pins comes on top. In the sign-off run r05 the workload (one 960x20 frame at 8.0 ns with a coefficient write every 64 cycles) drew 161 mW at the typical corner, 57 mW of it in the SRAMs, and the static drop was 0.10% on VDD and 0.13% on VSS.
+The block has one supply, VDD and VSS, on vertical TopMetal1 straps 2.2 um wide that run the full core height and end in block pins, alternating VDD and VSS 37.8 um apart. The chip grid must connect to every strap from TopMetal2. The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are both tied to VDD inside the block. The static IR drop limit of 3% per rail is the block's share, measured from its TopMetal1 pins, so the chip's own drop down to those pins comes on top. In the sign-off run r08 the workload (one 960x20 frame at 8.0 ns with a coefficient write every 64 cycles) drew 167.6 mW at the typical corner, 57.4 mW of it in the SRAMs and 28.7 mW in the clock tree, and the static drop from the TopMetal1 pins was 0.11% on VDD and 0.14% on VSS.
+
+Metal fill
+----------
+
+The block carries no metal fill, so the kit's density rules must be met at chip level, and the timing views and SPEF include no fill coupling. No margin for that coupling was measured. The views' setup slack at the slow corner (0.20 ns in run r08) and hold slack at the fast corner (0.13 ns) are what is left for it and for the chip's own variation.
 
 Clocks and resets
 -----------------
 
-``pix_clk`` (8.0 ns) and ``hclk`` (10.0 ns) are asynchronous to each other. The insertion delay of ``pix_clk`` inside the block is at most 3.0 ns, because the scaler and the timing controller register our ports off the same chip tree. The routed block has a mean ``pix_clk`` arrival of 2.09 ns at its port registers at the slow corner, and ``hclk`` 1.06 ns (r05). The port budgets (3.2 ns on the pixel input, 3.6 ns on the pixel output, 5.0 ns on AHB-Lite) count from the mean clock arrival at our port registers.
+``pix_clk`` (8.0 ns) and ``hclk`` (10.0 ns) are asynchronous to each other. The insertion delay of ``pix_clk`` inside the block is at most 3.0 ns, because the scaler and the timing controller register our ports off the same chip tree. The port budgets (3.2 ns on the pixel input, 3.6 ns on the pixel output, 5.0 ns on AHB-Lite and ``hresetn``) count from the mean clock arrival at our port registers, which the routed block gives as follows (run r08, func):
 
-``pix_rst_n`` and ``hresetn`` may be asserted at any time. ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite requires, and ``pix_rst_n`` may be released at any time. Their minimum lengths are in the interface document. After reset, software programs ``WIDTH``, ``HEIGHT`` and the coefficient memories, then sets ``CTRL.ENABLE``. The coefficient memories keep their contents across a pixel reset but not across power-down.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (1.08 V, 125 C)
+     - Typical (1.20 V, 25 C)
+     - Fast (1.32 V, -40 C)
+   * - ``pix_clk``, mean arrival at port registers
+     - 2.010 ns
+     - 1.304 ns
+     - 0.899 ns
+   * - ``hclk``, mean arrival at port registers
+     - 1.116 ns
+     - 0.730 ns
+     - 0.507 ns
+
+The latest ``pix_clk`` register sees 2.110 ns at the slow corner, with 0.415 ns of skew over every register and SRAM clock pin (run r07, ``make check_clock``). The hand-off SDC gives the port delays as numbers against the reference registers of the routed block.
+
+``pix_rst_n`` and ``hresetn`` may be asserted at any time. ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite requires, and is timed as an AHB-Lite input in func, so its release meets recovery and removal at the registers it clears. ``pix_rst_n`` may be released at any time. ``pix_rst_n`` must stay low for at least 4 ``pix_clk`` cycles with ``pix_clk`` running, and ``hresetn`` for at least 8 ``hclk`` cycles with both clocks running. After reset, software programs ``WIDTH`` and ``HEIGHT``, writes the coefficient words (each with ``COEF_WDATA0`` to ``COEF_WDATA11``, ``COEF_ADDR`` and ``COEF_CMD``), and then sets ``CTRL.ENABLE``. The coefficient memories keep their contents across a pixel reset but not across power-down.
 
 Test
 ----
 
-In scan shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at 40 ns. There are 16 chains, 15 in the pixel domain and one in the fabric domain. The SRAMs are held disabled while ``scan_en`` is 1, and their BIST ports are tied inactive inside the block.
+In scan shift ``scan_en`` and ``test_mode`` are 1, both resets act straight from their ports, and both clocks run at 40 ns (25 MHz). There are 16 chains, each from ``scan_in[k]`` to ``scan_out[k]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Length (flops)
+   * - 0 to 14
+     - ``pix_clk``
+     - 391 to 396 each
+   * - 15
+     - ``hclk``
+     - 858
+
+The scan ports have a budget of 4.0 ns against the mean arrival of their chain's clock. The SRAMs' enables are held off while ``scan_en`` is 1, so their contents are kept through a shift, and their BIST ports are tied inactive inside the block, so the SRAMs are not tested through the block's pins.

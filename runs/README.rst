@@ -76,3 +76,23 @@ Each run that decided something has a record beside this file. ``signoff.csv`` h
      - 0 (DRC deck)
      - 81,140
      - 1,118,256
+   * - `r07 <r07_closure.rst>`_ floorplan at the frozen outline
+     - ``035486e``
+     - detailed route, ECO, GDS, hand-off views
+     - +0.170
+     - 0
+     - +0.127
+     - 24 tracks on 22 edges over derated capacity after repair, none short of real tracks (7,074 before)
+     - 0
+     - 82,982
+     - 1,164,259
+   * - `r08 <r08_make_signoff.rst>`_ make signoff
+     - ``4fa8d26``
+     - own scripts and whole sign-off run on the r07 layout, SIGNOFF PASS; the hand-off check failed and passed again after ``9d3adce``
+     - +0.202
+     - 0
+     - +0.128
+     - layout of r07
+     - 0 (DRC deck)
+     - 84,607
+     - 1,173,104
