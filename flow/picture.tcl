@@ -1,5 +1,5 @@
 # Layout picture from a DEF
-# env: DEF, IMAGE
+# env: DEF, IMAGE, and RESOLUTION in um a pixel (2.0 by default)
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
@@ -14,4 +14,4 @@ gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/names" visible true
-save_image -resolution 2.0 $::env(IMAGE)
+save_image -resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 2.0}] $::env(IMAGE)
