@@ -319,7 +319,7 @@ Global placement keeps every other cell out of the channels (soft blockages) and
 
 The pixel input pins sit on the west edge beside the south band, the pixel output pins on the east edge, and the AHB-Lite, scan, clock and reset pins on the south edge, AHB-Lite under the coefficient column and ``pix_clk`` near the center. The pixel taps (510 bits) cross the coefficient column on Metal5 over the macros.
 
-The macros block Metal1 to Metal4. Signals route on Metal2 to Metal5, and TopMetal1 carries the vertical power straps and the block's supply pins. TopMetal2 belongs to the chip grid and is not used. The straps' via stacks take six of the 17 vertical tracks of a routing cell, so the straps stand more than 20 um from the east edges of both columns and the west edge of the coefficient column, where the wires from the mouths turn. Metal5 straps cross the macros' Metal4 supply pins in a macro grid, and ``VDD!`` and ``VDDARRAY!`` both go to VDD. The static IR drop on each rail must stay within 3%.
+The macros block Metal1 to Metal4. Signals route on Metal2 to Metal5, and TopMetal1 carries the vertical power straps and the block's supply pins. TopMetal2 belongs to the chip grid and is not used. The straps' via stacks take six of the 17 vertical tracks of a routing cell, so the nearest strap outside a column stands more than 20 um from the east edges of both columns and the west edge of the coefficient column, where the wires from the mouths turn. Straps alternate every 37.8 um, so one always stands within 19 um of a mouth. Inside the coefficient channels within 60 um of a mouth, and outside the column within 25 um of it, the straps have no via stacks to the rails, which leaves the mouths all their tracks. Metal5 straps cross the macros' Metal4 supply pins in a macro grid, and ``VDD!`` and ``VDDARRAY!`` both go to VDD. The static IR drop on each rail must stay within 3%.
 
 Clock tree and scan
 -------------------

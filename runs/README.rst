@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record beside this file. ``signoff.csv`` holds the main figures of the last sign-off run, written by the sign-off command with ``--record``; its ``record`` check holds later runs to them within 2%. Figures are at the slow corner (1.08 V, 125 C) in ``func`` for setup and at the fast corner (1.32 V, -40 C) for hold, with 5% derates and the specification's uncertainty, unless the record says otherwise. Slacks before the clock tree use ideal clocks and estimated wires, so they are estimates.
+Each run that decided something has a record beside this file. ``signoff.csv`` holds the main figures of the last recorded layout, written by the sign-off command with ``--record``; its ``record`` check holds later runs to them within 2%. Figures are at the slow corner (1.08 V, 125 C) in ``func`` for setup and at the fast corner (1.32 V, -40 C) for hold, with 5% derates and the specification's uncertainty, unless the record says otherwise. Slacks before the clock tree use ideal clocks and estimated wires, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +96,13 @@ Each run that decided something has a record beside this file. ``signoff.csv`` h
      - 0 (DRC deck)
      - 84,607
      - 1,173,104
+   * - `r09 <r09_mouths.rst>`_ strap via stacks left out at the coefficient channel mouths
+     - ``75ddf57``
+     - detailed route, ECO, GDS, ten sign-off checks of layout and timing
+     - +0.172
+     - 0
+     - +0.127
+     - 6 tracks on 6 edges over derated capacity after repair, none short of real tracks
+     - 0
+     - 83,088
+     - 1,164,881
