@@ -1,0 +1,64 @@
+Jimenor-RCE release 1.0
+=======================
+
+Release 1.0 is the first hand-off of ``jimenor_rce`` to chip integration: the class-adaptive 2x2 resolution creation engine at ``TAPS`` = 17, laid out in IHP SG13G2 at 125 MHz on the 2,756.16 x 1,742.58 um outline with twelve 512x64 SRAMs. The release commit carries the tag ``v1.0``.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+   * - RTL, in the order that ``design.json`` gives
+     - ``rtl/``
+   * - constraints for ``func`` and ``shift``
+     - ``constraints/``
+   * - synthesis and layout scripts, and the team's tool settings
+     - ``flow/``, ``tools/``
+   * - testbench, reference model and test inputs
+     - ``tb/``, ``model/``, ``tests/``
+   * - sign-off configuration, the locked limits and the open items
+     - ``signoff/``
+   * - specification, interface, design review and integration notes
+     - ``doc/``
+   * - run records, layout pictures and the recorded sign-off figures
+     - ``runs/``
+
+The views are not committed. ``make signoff`` (or ``make finish handoff``) rebuilds them from the release commit into ``build/handoff/``: the GDS, the LEF abstract, the routed netlist, SPEF and Liberty timing views at the slow and fast corners, and the stand-alone SDC of each mode. The flow repeats the layout exactly at its pinned thread count, so every checkout of the release commit gives the same views. The integration notes say what each view holds and how ``make check-handoff`` checks it.
+
+Sign-off
+--------
+
+Release 1.0 is signed off by the sign-off command only when ``signoff run signoff/jimenor_rce.toml --release`` ends in SIGNOFF PASS at the release commit, from a clean checkout, after the build of ``make signoff``. That run's record is in ``runs/``, and the README names it.
+
+The project keeps one bar of its own that the sign-off command does not judge, zero global-route overflow before detailed routing, and it is not met (first limitation below). For that reason the block is not signed off by the project's own rules, whatever the sign-off command's verdict.
+
+Known limitations
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limitation
+     - Figure
+     - Run
+   * - Global routing after repair ends over its derated capacity, at three channel corners. Every edge has free real tracks, and detailed routing ends with no violation. The item is open in ``signoff/pending``.
+     - 6 tracks on 6 gcell edges, one track each
+     - r09
+   * - Three mutants survive: two reads in ``line_ctrl`` that change nothing at the ports, and ``pix_mem_rst_n`` stuck inactive. No check that the specification supports catches the third, and a check at the line stores' pins, which caught the first two, is refused by the sign-off design check because it reaches inside the design.
+     - 29 of 30 and 18 of 20 caught (limits 85% and 70%)
+     - r08
+   * - The block carries no metal fill, so the kit's density rules were not run on it and must be met at chip level. The timing views and SPEF hold no fill coupling, and no margin for it was measured.
+     - setup and hold slack left for it and for the chip's variation, in the README
+     - 
+   * - Utilization at the start of placement lies above the 62% at which the outline was frozen, because the ``hclk`` copy of the coefficient read word came after the freeze and the west routing lane was added.
+     - 63.2%
+     - r09
+   * - Power comes from a workload simulation without cell delays at the typical corner, so glitch power is left out. It is an estimate for the chip's supply planning.
+     - 167.8 mW, of which 57.4 mW in the SRAMs (r08)
+     - r09
+   * - A release run checks the kit's main DRC rules only, since the block has over 10,000 cells. The extra rules last ran in a whole sign-off run on the r07 layout, which differs from this one in the power grid's via stacks and the placement that follows.
+     - 0 markers over 862 rules on the r07 layout
+     - r08
