@@ -106,3 +106,13 @@ Each run that decided something has a record beside this file. ``signoff.csv`` h
      - 0
      - 83,088
      - 1,164,881
+   * - `r10 <r10_release.rst>`_ make signoff, release run
+     - ``3b2244d``
+     - own scripts and ``signoff run --release`` on the r09 layout from a fresh clone, SIGNOFF PASS
+     - +0.189
+     - 0
+     - +0.126
+     - layout of r09
+     - 0 (DRC deck, main rules)
+     - 84,714
+     - 1,173,732
