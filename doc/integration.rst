@@ -8,6 +8,8 @@ Views
 
 ``make handoff`` builds every view from the routed database into ``build/handoff/`` (``HANDOFF_DIR``), in about 20 seconds once the layout is finished. The layout tool writes each part in a session of its own: the LEF and the netlist together, the SPEF and Liberty view of each corner with that corner alone, and the SDC of each mode with both corners and their SPEF loaded.
 
+The views of release 1.0 come from commit ``3b2244d`` (tag ``v1.0``), as ``make signoff`` built them in the release run r10. A second build of the same layout in another checkout gave the same files, apart from the time stamps in the GDS.
+
 .. list-table::
    :header-rows: 1
 
@@ -66,17 +68,17 @@ The block uses Metal1 to TopMetal1 everywhere, and its LEF obstructs those layer
 Power
 -----
 
-The block has one supply, VDD and VSS, on vertical TopMetal1 straps 2.2 um wide that run the full core height and end in block pins, alternating VDD and VSS 37.8 um apart. The chip grid must connect to every strap from TopMetal2. The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are both tied to VDD inside the block. The static IR drop limit of 3% per rail is the block's share, measured from its TopMetal1 pins, so the chip's own drop down to those pins comes on top. In the sign-off run r08 the workload (one 960x20 frame at 8.0 ns with a coefficient write every 64 cycles) drew 167.6 mW at the typical corner, 57.4 mW of it in the SRAMs and 28.7 mW in the clock tree, and the static drop from the TopMetal1 pins was 0.11% on VDD and 0.14% on VSS.
+The block has one supply, VDD and VSS, on vertical TopMetal1 straps 2.2 um wide that run the full core height and end in block pins, alternating VDD and VSS 37.8 um apart. The chip grid must connect to every strap from TopMetal2. The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are both tied to VDD inside the block. The static IR drop limit of 3% per rail is the block's share, measured from its TopMetal1 pins, so the chip's own drop down to those pins comes on top. In the release run r10 the workload (one 960x20 frame at 8.0 ns with a coefficient write every 64 cycles) drew 167.8 mW at the typical corner, 57.4 mW of it in the SRAMs and 29.0 mW in the clock tree, and the static drop from the TopMetal1 pins was 0.12% on VDD and 0.13% on VSS. The power is an estimate, since its activity comes from a simulation without cell delays. Within 60 um of each coefficient channel mouth the straps have no via stacks to the rails below, which does not change what the chip grid must connect.
 
 Metal fill
 ----------
 
-The block carries no metal fill, so the kit's density rules must be met at chip level, and the timing views and SPEF include no fill coupling. No margin for that coupling was measured. The views' setup slack at the slow corner (0.20 ns in run r08) and hold slack at the fast corner (0.13 ns) are what is left for it and for the chip's own variation.
+The block carries no metal fill, so the kit's density rules must be met at chip level, and the timing views and SPEF include no fill coupling. No margin for that coupling was measured. The views' setup slack at the slow corner (0.19 ns in run r10) and hold slack at the fast corner (0.13 ns) are what is left for it and for the chip's own variation.
 
 Clocks and resets
 -----------------
 
-``pix_clk`` (8.0 ns) and ``hclk`` (10.0 ns) are asynchronous to each other. The insertion delay of ``pix_clk`` inside the block is at most 3.0 ns, because the scaler and the timing controller register our ports off the same chip tree. The port budgets (3.2 ns on the pixel input, 3.6 ns on the pixel output, 5.0 ns on AHB-Lite and ``hresetn``) count from the mean clock arrival at our port registers, which the routed block gives as follows (run r08, func):
+``pix_clk`` (8.0 ns) and ``hclk`` (10.0 ns) are asynchronous to each other. The insertion delay of ``pix_clk`` inside the block is at most 3.0 ns, because the scaler and the timing controller register our ports off the same chip tree. The port budgets (3.2 ns on the pixel input, 3.6 ns on the pixel output, 5.0 ns on AHB-Lite and ``hresetn``) count from the mean clock arrival at our port registers, which the routed block gives as follows (run r10, func):
 
 .. list-table::
    :header-rows: 1
@@ -86,15 +88,15 @@ Clocks and resets
      - Typical (1.20 V, 25 C)
      - Fast (1.32 V, -40 C)
    * - ``pix_clk``, mean arrival at port registers
-     - 2.010 ns
-     - 1.304 ns
-     - 0.899 ns
+     - 2.00 ns
+     - 1.298 ns
+     - 0.892 ns
    * - ``hclk``, mean arrival at port registers
-     - 1.116 ns
-     - 0.730 ns
-     - 0.507 ns
+     - 1.091 ns
+     - 0.713 ns
+     - 0.496 ns
 
-The latest ``pix_clk`` register sees 2.110 ns at the slow corner, with 0.415 ns of skew over every register and SRAM clock pin (run r07, ``make check_clock``). The hand-off SDC gives the port delays as numbers against the reference registers of the routed block.
+The latest ``pix_clk`` register sees 2.090 ns at the slow corner, with 0.391 ns of skew over every register and SRAM clock pin (run r10, ``make check_clock``). The hand-off SDC gives the port delays as numbers against the reference registers of the routed block.
 
 ``pix_rst_n`` and ``hresetn`` may be asserted at any time. ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite requires, and is timed as an AHB-Lite input in func, so its release meets recovery and removal at the registers it clears. ``pix_rst_n`` may be released at any time. ``pix_rst_n`` must stay low for at least 4 ``pix_clk`` cycles with ``pix_clk`` running, and ``hresetn`` for at least 8 ``hclk`` cycles with both clocks running. After reset, software programs ``WIDTH`` and ``HEIGHT``, writes the coefficient words (each with ``COEF_WDATA0`` to ``COEF_WDATA11``, ``COEF_ADDR`` and ``COEF_CMD``), and then sets ``CTRL.ENABLE``. The coefficient memories keep their contents across a pixel reset but not across power-down.
 

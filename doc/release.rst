@@ -31,9 +31,29 @@ The views are not committed. ``make signoff`` (or ``make finish handoff``) rebui
 Sign-off
 --------
 
-Release 1.0 is signed off by the sign-off command only when ``signoff run signoff/jimenor_rce.toml --release`` ends in SIGNOFF PASS at the release commit, from a clean checkout, after the build of ``make signoff``. That run's record is in ``runs/``, and the README names it.
+The release run r10, ``make signoff SIGNOFF_ARGS=--release`` at ``3b2244d`` in a fresh clone, ended in SIGNOFF PASS with 31 checks passed (frozen, rebuilt and levels do not apply). It rebuilt the layout of r09 byte for byte, and every own script on it passed. Its main figures:
 
-The project keeps one bar of its own that the sign-off command does not judge, zero global-route overflow before detailed routing, and it is not met (first limitation below). For that reason the block is not signed off by the project's own rules, whatever the sign-off command's verdict.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup, slow corner, func / shift
+     - +0.189 / +1.982 ns
+   * - hold, fast corner
+     - +0.126 ns
+   * - die area, cells placed
+     - 4,802,829 um2, 84,714
+   * - power on the workload, typical corner (estimate)
+     - 167.8 mW
+   * - static IR drop, VDD / VSS
+     - 0.123% / 0.129%
+   * - DRC (main rules), LVS
+     - 0, 0
+   * - sustained throughput
+     - ``sweep_cycles`` 960 on RTL and both netlists
+
+The project keeps one bar of its own that the sign-off command does not judge, zero global-route overflow before detailed routing, and it is not met (first limitation below). For that reason the block is not signed off, and release 1.0 goes out from the best routed layout with the item open in ``signoff/pending``.
 
 Known limitations
 -----------------
@@ -49,16 +69,16 @@ Known limitations
      - r09
    * - Three mutants survive: two reads in ``line_ctrl`` that change nothing at the ports, and ``pix_mem_rst_n`` stuck inactive. No check that the specification supports catches the third, and a check at the line stores' pins, which caught the first two, is refused by the sign-off design check because it reaches inside the design.
      - 29 of 30 and 18 of 20 caught (limits 85% and 70%)
-     - r08
+     - r10
    * - The block carries no metal fill, so the kit's density rules were not run on it and must be met at chip level. The timing views and SPEF hold no fill coupling, and no margin for it was measured.
-     - setup and hold slack left for it and for the chip's variation, in the README
-     - 
+     - none measured; +0.189 ns of setup and +0.126 ns of hold are left for it and for the chip's variation
+     - r10
    * - Utilization at the start of placement lies above the 62% at which the outline was frozen, because the ``hclk`` copy of the coefficient read word came after the freeze and the west routing lane was added.
      - 63.2%
-     - r09
+     - r10
    * - Power comes from a workload simulation without cell delays at the typical corner, so glitch power is left out. It is an estimate for the chip's supply planning.
-     - 167.8 mW, of which 57.4 mW in the SRAMs (r08)
-     - r09
+     - 167.8 mW, of which 57.4 mW in the SRAMs
+     - r10
    * - A release run checks the kit's main DRC rules only, since the block has over 10,000 cells. The extra rules last ran in a whole sign-off run on the r07 layout, which differs from this one in the power grid's via stacks and the placement that follows.
      - 0 markers over 862 rules on the r07 layout
      - r08
