@@ -183,7 +183,7 @@ The read path was changed after the RTL freeze so that ``ahb_hrdata`` leaves fro
 Findings on the signed-off design
 ---------------------------------
 
-Reading the design that first reached SIGNOFF PASS (runs r05 and r06, layout of r03) as a chip team reads a block before accepting it gave the faults below. Each was answered in runs r07 and r08.
+Reading the design that first reached SIGNOFF PASS (runs r05 and r06, layout of r03) as a chip team reads a block before accepting it gave the faults below. Each was answered in runs r07 to r10.
 
 .. list-table::
    :header-rows: 1
@@ -197,8 +197,8 @@ Reading the design that first reached SIGNOFF PASS (runs r05 and r06, layout of 
    * - L1
      - Detailed routing started with 10,822 tracks of global-route overflow over the derated capacity (48 edges short of real tracks at the middle SRAM pair), against the flow's own rule. Placement had filled the pair channels, which open only at their ends, with cells of other units, so they became through-routes.
      - high
-     - Floorplan reshaped at the frozen outline (west lane, wider window, taller coefficient channels, soft blockages over the channels), the SRAM registers placed beside their macros, and a route stage that reroutes after repair and stops on any overflow that ``signoff/pending`` does not list. About 20 edges stay one or two tracks over the derated capacity, none short of real tracks, and are listed.
-     - route stage, r07
+     - Floorplan reshaped at the frozen outline (west lane, wider window, taller coefficient channels, soft blockages over the channels), the SRAM registers placed beside their macros, and a route stage that reroutes after repair and stops on any overflow that ``signoff/pending`` does not list. The straps keep no via stacks at the coefficient channel mouths, which had narrowed them. Six edges stay one track over the derated capacity, none short of real tracks, and are listed.
+     - route stage, r07, r09
    * - L2
      - The worst setup path ran from a ``pix_clk`` register through the read multiplexer to ``ahb_hrdata``, so the block's timing view would give an AHB-Lite output an arc from ``pix_clk``.
      - high
