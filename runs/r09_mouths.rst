@@ -70,7 +70,7 @@ Fix
 
 The map above is ``make congestion-maps`` on this layout. The six edges left are one track over each. Four lie at the north-east corner of the lowest coefficient channel's mouth, where the wires to the upper macro's write pins turn into the channel, one at the south-east corner of the top coefficient channel, and one at the north-east corner of the lowest line-store channel. The router stops once no edge is short of real tracks, and ``signoff/pending`` keeps the item open with these figures.
 
-Two later tries on the same netlist were judged at global route and taken back, since neither moved the corner of the lowest coefficient channel. Channels of 125, 110 and 105 um in the coefficient column and 85 um for the lowest line-store pair left 13 tracks on 11 edges, with a ``pix_clk`` skew of 0.649 ns. A hard blockage 25 um wide outside each coefficient channel's east mouth kept the write-data buffers out of the corner and left 8 tracks on 6 edges. The corner's wires are the upper macro's write data and the read data, which run along the channel's top rows and turn at the mouth wherever the buffers stand.
+Two later tries on the same netlist were judged at global route and taken back, since neither moved the corner of the lowest coefficient channel. Channels of 125, 110 and 105 um in the coefficient column and 85 um for the lowest line-store pair left 13 tracks on 11 edges, with a ``pix_clk`` skew of 0.649 ns. A hard blockage 25 um wide outside each coefficient channel's east mouth kept most of the write-data buffers out of the corner and left 8 tracks on 6 edges. The corner's wires are the upper macro's write data and the read data, which run along the channel's top rows and turn at the mouth wherever the buffers stand.
 
 Not run
 -------
