@@ -79,6 +79,6 @@ Known limitations
    * - Power comes from a workload simulation without cell delays at the typical corner, so glitch power is left out. It is an estimate for the chip's supply planning.
      - 167.8 mW, of which 57.4 mW in the SRAMs
      - r10
-   * - A release run checks the kit's main DRC rules only, since the block has over 10,000 cells. The extra rules last ran in a whole sign-off run on the r07 layout, which differs from this one in the power grid's via stacks and the placement that follows.
-     - 0 markers over 862 rules on the r07 layout
-     - r08
+   * - A release run checks the kit's main DRC rules only, since the block has over 10,000 cells. The extra rules ran in a separate DRC run of the sign-off command on the same DEF, outside the release run.
+     - 0 markers over 862 rules
+     - r10

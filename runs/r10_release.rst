@@ -129,7 +129,12 @@ Own scripts
 
 Every own script passed: floorplan and utilization (63.2% at start, MAC region 49.3%), insertion delay 2.090 ns and skew 0.391 ns, the routed-design gate in both modes (setup +0.172 ns, hold +0.127 ns on the flow's extraction), the hand-off views (largest difference from flat timing 7.0 ps at the slow corner and 6.0 ps at the fast one, no AHB-Lite arc from ``pix_clk``, 50 unannotated drivers, all on nets without a load), scan shift through 16 chains, four-state reset and latency (12 edges). The route stage printed the pending overflow, 6 tracks on 6 edges.
 
+Extra DRC rules
+---------------
+
+The release run leaves out the kit's extra DRC rules. ``signoff run --only drc -j 4`` ran them beside it on the build of ``75ddf57`` in the working checkout, whose DEF is the release run's byte for byte, and passed: 862 KLayout rules, 0 markers, in 123 minutes. Only the GDS time stamps differ between the two builds.
+
 Not checked
 -----------
 
-The kit's extra DRC rules and its density rules (the block has no fill), the inside of the SRAMs, and the global-route overflow, which ``signoff/pending`` lists.
+The kit's density rules (the block has no fill), the inside of the SRAMs, and the global-route overflow, which ``signoff/pending`` lists.
