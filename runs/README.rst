@@ -116,3 +116,23 @@ Each run that decided something has a record beside this file. ``signoff.csv`` h
      - 0 (DRC deck, main rules)
      - 84,714
      - 1,173,732
+   * - `r09 <r09_mouths.rst>`_ later try: channels 125/110/105 um, lowest line-store channel 85 um, taken back
+     - ``ba09e96`` with the change uncommitted
+     - global route
+     - +0.169
+     - 0
+     - -0.025 before the last repair
+     - 13 tracks on 11 edges after repair
+     - not run
+     - 
+     - 
+   * - `r09 <r09_mouths.rst>`_ later try: hard blockage outside each coefficient east mouth, taken back
+     - ``ba09e96`` with the change uncommitted
+     - global route
+     - +0.218
+     - 0
+     - +0.040 before the last repair
+     - 8 tracks on 6 edges after repair
+     - not run
+     - 
+     - 
