@@ -162,6 +162,24 @@ congestion-maps:
 	  -rd title='global routes after repair: {edges} edges short by {short} tracks' || status=1; \
 	exit $$status
 
+# Nets across each congested gcell edge, from the guides of the first global
+# routes and of those after repair, grouped by function, and a picture of
+# each corner that CORNER_WINDOWS names (x0,y0,x1,y1 in um). The windows are
+# the three channel corners that overflowed in r09.
+CORNER_WINDOWS ?= coefficient_lowest_ne:1860,440,2040,580 coefficient_top_se:1860,1390,2040,1500 line_lowest_ne:760,500,940,640
+.PHONY: corner-maps
+corner-maps:
+	@status=0; for routes in first final; do \
+	  def=$(FLOW_DIR)/global_route$$([ $$routes = first ] && echo _first).def; \
+	  CORNER_ROUTES=$$routes $(call layout,flow/corner_nets.tcl,$(FLOW_DIR)/corner_nets_$$routes.log) || \
+	    { echo "FAIL corner-maps: no net list of the $$routes routes, see $(FLOW_DIR)/corner_nets_$$routes.log"; status=1; continue; }; \
+	  for window in $(CORNER_WINDOWS); do \
+	    klayout -zz -r flow/corner_map.py -rd def=$$def -rd guides=$(REPORTS_DIR)/corner_guides_$$routes.txt \
+	      -rd report=$(REPORTS_DIR)/route_congestion_$$routes.rpt -rd window=$${window#*:} \
+	      -rd out=$(REPORTS_DIR)/corner_$${window%%:*}_$$routes.png -rd title="$${window%%:*}, $$routes global routes" || status=1; \
+	  done; \
+	done; exit $$status
+
 # The stall net and the coefficient broadcast on the parasitics of a sign-off
 # run, each corner in a session of its own
 MEASURE_SPEF_DIR ?= build/signoff/$(TOP)/parasitics

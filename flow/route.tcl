@@ -65,6 +65,8 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
 file copy -force $reports/route_congestion.rpt $reports/route_congestion_first.rpt
+write_db $results/global_route_first.odb
+write_def $results/global_route_first.def
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
