@@ -8,7 +8,7 @@ Views
 
 ``make handoff`` builds every view from the routed database into ``build/handoff/`` (``HANDOFF_DIR``), in about 20 seconds once the layout is finished. The layout tool writes each part in a session of its own: the LEF and the netlist together, the SPEF and Liberty view of each corner with that corner alone, and the SDC of each mode with both corners and their SPEF loaded.
 
-The views of release 1.0 come from commit ``3b2244d`` (tag ``v1.0``), as ``make signoff`` built them in the release run r10. A second build of the same layout in another checkout gave the same files, apart from the time stamps in the GDS.
+The views of release 1.0 come from commit ``3b2244d``, as ``make signoff`` built them in the release run r10. A second build of the same layout in another checkout gave the same files, apart from the time stamps in the GDS.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Jimenor-RCE release 1.0
 =======================
 
-Release 1.0 is the first hand-off of ``jimenor_rce`` to chip integration: the class-adaptive 2x2 resolution creation engine at ``TAPS`` = 17, laid out in IHP SG13G2 at 125 MHz on the 2,756.16 x 1,742.58 um outline with twelve 512x64 SRAMs. The release commit carries the tag ``v1.0``.
+Release 1.0 is the first hand-off of ``jimenor_rce`` to chip integration: the class-adaptive 2x2 resolution creation engine at ``TAPS`` = 17, laid out in IHP SG13G2 at 125 MHz on the 2,756.16 x 1,742.58 um outline with twelve 512x64 SRAMs. The release commit is ``3b2244d``.
 
 Contents
 --------
