@@ -136,3 +136,23 @@ Each run that decided something has a record beside this file. ``signoff.csv`` h
      - not run
      - 
      - 
+   * - `r11 <r11_corners.rst>`_ try 1: coefficient registers in halves by macro, line-store capture registers in four rows, taken back
+     - ``f586d95`` with the change uncommitted
+     - global route
+     - +0.000
+     - 0
+     - -0.031 before the last repair
+     - 17 tracks on 16 edges after repair
+     - not run
+     - 82,904
+     - 1,165,269
+   * - `r11 <r11_corners.rst>`_ try 2: as try 1, line-store capture registers held in place, taken back
+     - ``f586d95`` with the change uncommitted
+     - global route
+     - +0.158
+     - 0
+     - -0.011 before the last repair
+     - 21 tracks on 19 edges after repair
+     - not run
+     - 82,399
+     - 1,160,788
