@@ -25,7 +25,7 @@ Coefficient pair 2, south-east corner of the east mouth (one horizontal edge aft
    :width: 600
    :alt: read and write data of memory 4 along the bottom rows of the top coefficient channel at its mouth
 
-Line-store pair 0, north-east corner of the east mouth (one vertical edge after repair, four on the first routes, at x 835 to 857 um, y 569 to 583 um). Eight to twelve nets of each are logic from the cells beside the mouth (x 844 to 915 um, y 662 to 741 um) to the window's first-column registers (``u_window.g_row[1]`` and ``[3]``, ``first_q``), which stand in the south band under the line-store column (x 360 to 650 um, y 200 to 280 um). Their wires run down the column's east edge past the corner. The rest are read data of store 1 on their way to its capture registers, and write data. At this corner 36 of store 1's 60 capture registers stand outside the channel, east of the column's edge, where placement repair and the later stages pushed them (15 after placement, 29 after the tree, 36 at the end), so the read data leave the mouth and turn north there.
+Line-store pair 0, north-east corner of the east mouth (one vertical edge after repair, four on the first routes, at x 835 to 857 um, y 569 to 583 um). Eight to twelve nets of each are logic from the cells beside the mouth (x 844 to 915 um, y 662 to 741 um) to the window's first-column registers (``u_window.g_row[1]`` and ``[3]``, ``first_q``), which stand in the south band under the line-store column (x 360 to 650 um, y 200 to 280 um). Their wires run down the column's east edge past the corner. The rest are read data of store 1 on their way to its capture registers, and write data. At this corner 36 of store 1's 60 capture registers stand outside the channel, east of the column's edge, where the later stages moved them (15 after placement, 29 after the tree, 36 at the end), so the read data leave the mouth and turn north there. A copy of the placement script that counts them after each step shows which step moves them. All 360 stay in the channels through global placement, ``repair_design`` and legalization, and setup repair (``repair_timing -setup``) moves 93 east out of the column without resizing them, towards the window logic that their outputs feed. The tree stage's repair moves more.
 
 .. image:: corner_r09_line_lowest_ne.png
    :width: 600
@@ -87,7 +87,7 @@ Hold at global route is the figure before the route stage's last repair, as in t
 Open
 ----
 
-Two of the three tries that the plan allows are used. The lists show that no single fix clears all three corners. The coefficient corners follow the register order in the blocks, which try 1 showed. The line-store corner carries the window's wires to registers that stand in the south band, and the capture registers that leave their channel. Holding those registers inside moved the crowding into the channels. A third try needs a fix for the window's registers and the line-store capture registers that leaves the channels' east ends free, together with the coefficient halves, and it was not run here.
+Two of the three tries that the plan allows are used. The lists show that no single fix clears all three corners. The coefficient corners follow the register order in the blocks, which try 1 showed. The line-store corner carries the window's wires to registers that stand in the south band, and the capture registers that setup repair moves out of their channel. Holding those registers inside moved the crowding into the channels. A third try needs a fix for the window's registers and the line-store capture registers that leaves the channels' east ends free, together with the coefficient halves, and it was not run here.
 
 Not run
 -------
