@@ -87,7 +87,7 @@ Hold at global route is the figure before the route stage's last repair, as in t
 Open
 ----
 
-Two of the three tries that the plan allows are used. The lists show that no single fix clears all three corners. The coefficient corners follow the register order in the blocks, which try 1 showed. The line-store corner carries the window's wires to registers that stand in the south band, and the capture registers that setup repair moves out of their channel. Holding those registers inside moved the crowding into the channels. A third try needs a fix for the window's registers and the line-store capture registers that leaves the channels' east ends free, together with the coefficient halves, and it was not run here.
+Two of the three tries that the plan allows are used. The lists show that no single fix clears all three corners. The coefficient corners follow the register order in the blocks, which try 1 showed. The line-store corner carries the window's wires to registers that stand in the south band, and the capture registers that setup repair moves out of their channel. Holding those registers inside moved the crowding into the channels. In the r09 placement the window unit's 1,470 registers stand 604 between the two columns, 533 in the south band under the line-store column and 301 east of the coefficient column, so its wires cross both columns' corners. A third try needs a fix for the window's registers and the line-store capture registers that leaves the channels' east ends free, together with the coefficient halves, and it was not run here.
 
 Not run
 -------
