@@ -1,5 +1,5 @@
 r11: the last overflow, edge by edge, and two tries at its cause
-==============================================================
+================================================================
 
 Release 1.0 ends global routing after repair 6 tracks over the derated capacity on 6 gcell edges (r09), and the first global routes 7 on 7. This run lists, for each of those 13 edges, the nets that the router's guides take across it, and draws the three channel corners where they lie. Two tries then acted on what the lists show. Both left more overflow and were taken back, so the layout of release 1.0 stays as it is.
 
