@@ -6,12 +6,15 @@
 given = {name: globals().get(name) for name in ("report", "def", "out", "title", "lef")}
 
 import os
-import re
 import sys
 
 import pya
 
-SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import layout_picture as picture
+from layout_picture import SRAM, fail, read_lines
+
+picture.script = "congestion_map"
 WIDTH = 800
 MARGIN = 30.0
 TEXT_SIZE = 40.0
@@ -27,95 +30,9 @@ MARK_LENGTH = 24.0
 MARK_WIDTH = 10.0
 
 
-def fail(message):
-    print(f"congestion_map: {message}", file=sys.stderr)
-    sys.exit(1)
-
-
-def read_lines(path):
-    try:
-        with open(path) as file:
-            return file.read().splitlines()
-    except (OSError, UnicodeDecodeError) as error:
-        fail(f"cannot read {path}: {error}")
-
-
-# congestion report
-ENTRY = re.compile(r"violation type: (Horizontal|Vertical) congestion$")
-SOURCES = re.compile(r"srcs:( .*)?$")
-COMMENT = re.compile(r"comment: capacity:(\d+) usage:(\d+) congestion:(\d+)$")
-BBOX = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer \S+$")
-
-
-def read_congestion(path):
-    edges = []
-    edge = None
-    for number, line in enumerate(read_lines(path), 1):
-        text = line.strip()
-        where = f"{path}:{number}"
-        if not text:
-            continue
-        if match := ENTRY.match(text):
-            if edge is not None and len(edge) < 3:
-                fail(f"{where}: the entry before is incomplete")
-            edge = {"direction": match[1]}
-            edges.append(edge)
-            continue
-        if edge is None:
-            fail(f"{where}: expected a violation type, got: {text}")
-        if SOURCES.match(text):
-            continue
-        if match := COMMENT.match(text):
-            edge["short"] = int(match[3])
-        elif match := BBOX.match(text):
-            edge["box"] = pya.DBox(*(float(value) for value in match.groups()))
-        else:
-            fail(f"{where}: cannot parse: {text}")
-    if edge is not None and len(edge) < 3:
-        fail(f"{path}: the last entry is incomplete")
-    return edges
-
-
-# die area and SRAM placements from the DEF, which ends its COMPONENTS long
-# before the routes, so the rest of the file is never read
-POINT = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)")
-PLACEMENT = re.compile(r"^-\s+(\S+)\s+(\S+).*\+\s*(?:FIXED|PLACED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
-
-
-def read_def(path):
-    units = None
-    die = None
-    macros = []
-    statement = ""
-    in_components = False
-    try:
-        with open(path) as file:
-            for line in file:
-                words = line.split()
-                if not words:
-                    continue
-                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
-                    units = float(words[3])
-                elif words[0] == "DIEAREA":
-                    die = [(int(x), int(y)) for x, y in POINT.findall(line)]
-                elif words[0] == "COMPONENTS":
-                    in_components = True
-                elif words[:2] == ["END", "COMPONENTS"]:
-                    break
-                elif in_components:
-                    statement += " " + line.strip()
-                    if statement.rstrip().endswith(";"):
-                        if match := PLACEMENT.match(statement.strip()):
-                            if match[2] == SRAM:
-                                macros.append((int(match[3]), int(match[4]), match[5]))
-                        statement = ""
-    except (OSError, UnicodeDecodeError) as error:
-        fail(f"cannot read {path}: {error}")
-    if units is None:
-        fail(f"{path}: no UNITS DISTANCE MICRONS")
-    if not die or len(die) < 2:
-        fail(f"{path}: no DIEAREA")
-    return units, die, macros
+def read_macros(path):
+    units, die, components = picture.read_def(path)
+    return units, die, [(x, y, orient) for _, master, x, y, orient in components if master == SRAM]
 
 
 def read_size(path):
@@ -136,18 +53,12 @@ for name in ("report", "def", "out", "title"):
     if not given[name]:
         fail(f"no -rd {name}=...")
 
-# An old picture is removed first, so that a failed run leaves none behind
-# to be taken for this one.
-try:
-    if os.path.exists(given["out"]):
-        os.remove(given["out"])
-except OSError as error:
-    fail(f"cannot remove the old {given['out']}: {error}")
+picture.remove_old(given["out"])
 
 lef_path = given["lef"] or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/ihp-sg13g2/lef", SRAM + ".lef")
 
-edges = read_congestion(given["report"])
-units, die_points, macros = read_def(given["def"])
+edges = picture.read_congestion(given["report"])
+units, die_points, macros = read_macros(given["def"])
 sram_width, sram_height = read_size(lef_path)
 if not macros:
     print(f"congestion_map: warning, no {SRAM} in {given['def']}", file=sys.stderr)
@@ -184,12 +95,8 @@ for edge in edges:
                                                 center.x + along / 2, center.y + across / 2))
 
 # title above the die, legend below it
-generator = pya.TextGenerator.default_generator()
-
-
 def label(string, x, y):
-    shapes("text").insert(generator.text(string, layout.dbu, TEXT_SIZE).moved(
-        pya.Point(round(x / layout.dbu), round(y / layout.dbu))))
+    picture.label(shapes("text"), layout, TEXT_SIZE, string, x, y)
 
 
 heading = given["title"].replace("{edges}", str(len(edges)))
@@ -211,24 +118,5 @@ label(SRAM, legend_x + 11.5 * TEXT_SIZE, legend_y)
 # render
 styles = {"die": (0xf2f2f2, 0x202020), "sram": (0xa8c0dc, 0x36577d), "text": (0x000000, 0x000000)}
 styles.update({name: (colour, colour) for name, colour in zip(SHORT_LAYERS, SHORT_COLOURS)})
-view = pya.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("drawing-workers", "1")
-cellview = view.show_layout(layout, False)
-view.max_hier()
-for name in layer_names:
-    info = layout.get_info(layers[name])
-    properties = pya.LayerPropertiesNode()
-    properties.source = f"{info.layer}/{info.datatype}@{cellview + 1}"
-    properties.fill_color, properties.frame_color = styles[name]
-    properties.dither_pattern = 0
-    view.insert_layer(view.end_layers(), properties)
-
-frame = top.dbbox().enlarged(MARGIN, MARGIN)
-height = round(WIDTH * frame.height() / frame.width())
-try:
-    view.save_image_with_options(given["out"], WIDTH, height, 1, 1, 0, frame, False)
-except RuntimeError as error:
-    fail(f"cannot write {given['out']}: {error}")
+picture.render(layout, layers, styles, top.dbbox().enlarged(MARGIN, MARGIN), WIDTH, given["out"])
 print(f"congestion_map: {given['out']}: {len(edges)} gcell edges, {len(macros)} SRAMs")

@@ -11,24 +11,15 @@ import zlib
 
 import pya
 
-SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import layout_picture as picture
+from layout_picture import SRAM, fail, read_lines
+
+picture.script = "corner_map"
 WIDTH = 1100
 TEXT_SIZE = 3.0
 PIN_SIZE = 1.0
 BUNDLE_STEP = 0.36
-
-
-def fail(message):
-    print(f"corner_map: {message}", file=sys.stderr)
-    sys.exit(1)
-
-
-def read_lines(path):
-    try:
-        with open(path) as file:
-            return file.read().splitlines()
-    except (OSError, UnicodeDecodeError) as error:
-        fail(f"cannot read {path}: {error}")
 
 
 for name in ("def", "guides", "report", "window", "out", "title"):
@@ -38,11 +29,7 @@ try:
     window = pya.DBox(*(float(value) for value in given["window"].split(",")))
 except (TypeError, ValueError):
     fail(f"window must be x0,y0,x1,y1 in um, got {given['window']}")
-try:
-    if os.path.exists(given["out"]):
-        os.remove(given["out"])
-except OSError as error:
-    fail(f"cannot remove the old {given['out']}: {error}")
+picture.remove_old(given["out"])
 
 lef_dir = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/ihp-sg13g2/lef")
 lef_paths = given["lef"].split(",") if given["lef"] else [os.path.join(lef_dir, "sg13g2_stdcell.lef"), os.path.join(lef_dir, SRAM + ".lef")]
@@ -75,61 +62,6 @@ def read_lef(paths):
     if SRAM not in sizes:
         fail(f"no SIZE for {SRAM} in {paths}")
     return sizes, pins
-
-
-# components of the DEF
-POINT = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)")
-PLACEMENT = re.compile(r"^-\s+(\S+)\s+(\S+).*\+\s*(?:FIXED|PLACED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
-
-
-def read_def(path):
-    units = None
-    components = []
-    statement = ""
-    in_components = False
-    for line in read_lines(path):
-        words = line.split()
-        if not words:
-            continue
-        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
-            units = float(words[3])
-        elif words[0] == "COMPONENTS":
-            in_components = True
-        elif words[:2] == ["END", "COMPONENTS"]:
-            break
-        elif in_components:
-            statement += " " + line.strip()
-            if statement.rstrip().endswith(";"):
-                if match := PLACEMENT.match(statement.strip()):
-                    components.append((match[1].replace("\\", ""), match[2], int(match[3]), int(match[4]), match[5]))
-                statement = ""
-    if units is None:
-        fail(f"{path}: no UNITS DISTANCE MICRONS")
-    if not components:
-        fail(f"{path}: no placed components")
-    return units, components
-
-
-# congestion report: direction and gcell of each edge over capacity
-ENTRY = re.compile(r"violation type: (Horizontal|Vertical) congestion$")
-BBOX = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer \S+$")
-
-
-def read_report(path):
-    edges = []
-    direction = None
-    for line in read_lines(path):
-        text = line.strip()
-        if match := ENTRY.match(text):
-            direction = match[1]
-        elif match := BBOX.match(text):
-            if direction is None:
-                fail(f"{path}: a bbox without its violation type")
-            edges.append((direction, pya.DBox(*(float(value) for value in match.groups()))))
-            direction = None
-        elif text and not text.startswith(("srcs:", "comment:")):
-            fail(f"{path}: cannot parse: {text}")
-    return edges
 
 
 # guides: net, group, layer, x0, y0, x1, y1 in um
@@ -182,8 +114,8 @@ def cell_group(name, master):
 
 
 sizes, sram_pins = read_lef(lef_paths)
-units, components = read_def(given["def"])
-edges = read_report(given["report"])
+units, _, components = picture.read_def(given["def"])
+edges = picture.read_congestion(given["report"])
 guides = read_guides(given["guides"])
 
 layout = pya.Layout()
@@ -229,9 +161,9 @@ for name, master, x, y, orient in components:
     shapes(f"cell_{cell_group(name, master)}").insert(clip(box).enlarged(-0.15, -0.15))
 
 # gcells whose edge is over capacity
-for direction, box in edges:
-    if box.overlaps(window):
-        shapes("edge").insert(clip(box))
+for edge in edges:
+    if edge["box"].overlaps(window):
+        shapes("edge").insert(clip(edge["box"]))
 
 # Guides, each drawn along its centre line and moved by a small offset of
 # its own net, so that the nets of one gcell form a readable bundle.
@@ -251,12 +183,8 @@ for net, group, layer, box in guides:
     nets_drawn.add(net)
 
 # title and legend under the window
-generator = pya.TextGenerator.default_generator()
-
-
 def label(string, x, y):
-    shapes("text").insert(generator.text(string, layout.dbu, TEXT_SIZE).moved(
-        pya.Point(round(x / layout.dbu), round(y / layout.dbu))))
+    picture.label(shapes("text"), layout, TEXT_SIZE, string, x, y)
 
 
 label(f"{given['title']}: {len(nets_drawn)} nets", window.left, window.top + TEXT_SIZE)
@@ -278,24 +206,5 @@ colours = {"window": (0xffffff, 0x202020), "sram": (0xd5e3f2, 0x36577d), "text":
 colours.update({f"cell_{key}": (colour, 0x707070) for key, _, colour in CELL_GROUPS})
 colours.update({f"net_{key}": (colour, colour) for key, _, colour in NET_GROUPS})
 
-view = pya.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("drawing-workers", "1")
-cellview = view.show_layout(layout, False)
-view.max_hier()
-for name in layer_names:
-    info = layout.get_info(layers[name])
-    properties = pya.LayerPropertiesNode()
-    properties.source = f"{info.layer}/{info.datatype}@{cellview + 1}"
-    properties.fill_color, properties.frame_color = colours[name]
-    properties.dither_pattern = 0
-    view.insert_layer(view.end_layers(), properties)
-
-frame = top.dbbox().enlarged(2, 2)
-height = round(WIDTH * frame.height() / frame.width())
-try:
-    view.save_image_with_options(given["out"], WIDTH, height, 1, 1, 0, frame, False)
-except RuntimeError as error:
-    fail(f"cannot write {given['out']}: {error}")
-print(f"corner_map: {given['out']}: {len(nets_drawn)} nets, {sum(1 for _, box in edges if box.overlaps(window))} edges in the window")
+picture.render(layout, layers, colours, top.dbbox().enlarged(2, 2), WIDTH, given["out"])
+print(f"corner_map: {given['out']}: {len(nets_drawn)} nets, {sum(1 for edge in edges if edge["box"].overlaps(window))} edges in the window")
