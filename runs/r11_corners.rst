@@ -15,7 +15,7 @@ The corners
 
 Coefficient pair 0, north-east corner of the east mouth (four edges after repair, three on the first routes). The lower macro (memory 0) is mirrored and has its pins on its top edge at y 403.2 um, and the upper macro (memory 1) has them on its bottom edge at y 523.2 um. The two horizontal edges are the top two rows of the channel's last gcell column (x 1929.6 to 1936.8 um). In the top row 18 of the 20 nets are write data of memory 1, and in the row below 8 of 19, on Metal5 and Metal3. Their staging registers (``u_ahb_regs.g_word[2]`` and ``[3]``) stand 310 to 410 um east of the mouth, at y 427 to 507 um, so most of them start below the rows that their wires end on and climb to the top rows on the way. The staging and capture blocks fill each column of 24 rows by pin position, so the registers of the two macros alternate row by row, and the upper macro's wires leave from every row of the block. The two vertical edges just outside the mouth (x 1936.8 to 1944.0 um) carry 7 and 8 address and control nets of memory 1 (``A_ADDR[0]`` to ``[7]``, ``A_MEN``) on Metal2 and Metal4. Their drivers stand at y 733 to 756 um, beside the next pair, and their wires come down along the column's east edge and turn into the channel at this corner. Two clock-tree nets and two or three MAC nets pass along the same edge.
 
-From ``corner_nets_final.txt`` (the top row of the mouth and the vertical edge beside it):
+From ``corner_nets_final.txt`` (the top row of the mouth, with one of its 20 net lines, and the vertical edge beside it):
 
 ::
 
@@ -29,6 +29,9 @@ From ``corner_nets_final.txt`` (the top row of the mouth and the vertical edge b
      counted nets 14, of which 14 have a guide across the gcell's north side
      group address and controls, coefficient memory 1 (upper)     7
      group clock tree                                             2
+     group logic, top                                             1
+     group logic, u_coef_bank to u_mac_b to u_mac_g to u_mac_r    1
+     group logic, u_mac_r to top                                  1
      group write data, coefficient memory 1 (upper)               2
 
 .. image:: corner_r09_coefficient_lowest_ne.png
