@@ -180,6 +180,17 @@ corner-maps:
 	  done; \
 	done; exit $$status
 
+# Cells by place: cells, area and its share of each window that
+# CENSUS_WINDOWS names (x0,y0,x1,y1 in um), and the line stores' capture
+# registers east of their column, in the database that CENSUS_DB names.
+CENSUS_DB ?= $(FLOW_DIR)/global_route.odb
+CENSUS_WINDOWS ?= between_columns:832,302,1147,1720 south_band_line:43,22,827,301 south_band_coefficient:1152,22,1936,211 beside_lowest_coefficient_mouth:1936,300,2400,700
+.PHONY: census
+census:
+	@CENSUS_DB=$(CENSUS_DB) CENSUS_WINDOWS="$(CENSUS_WINDOWS)" $(call layout,flow/cell_census.tcl,$(FLOW_DIR)/census.log); status=$$?; \
+	grep '^census' $(FLOW_DIR)/census.log; \
+	[ $$status -eq 0 ] || echo "FAIL census: see $(FLOW_DIR)/census.log"; exit $$status
+
 # The stall net and the coefficient broadcast on the parasitics of a sign-off
 # run, each corner in a session of its own
 MEASURE_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
