@@ -64,9 +64,9 @@ Known limitations
    * - Limitation
      - Figure
      - Run
-   * - Global routing after repair ends over its derated capacity, at three channel corners. Every edge has free real tracks, and detailed routing ends with no violation. The item is open in ``signoff/pending``. The nets on each edge are listed in r11, with two tries at their cause that left more overflow.
-     - 6 tracks on 6 gcell edges, one track each
-     - r09, r11
+   * - Global routing after repair ends over its derated capacity, at three channel corners. Every edge has free real tracks, and detailed routing ends with no violation. The item is open in ``signoff/pending``. The nets on each edge are listed in r11. The three tries at their cause that the plan for a release 1.1 allowed (r11, r12) each moved the crowding to another corner and left more overflow, so no release 1.1 was cut.
+     - 6 tracks on 6 gcell edges, one track each; the tries 16, 19 and 93 edges
+     - r09, r11, r12
    * - Three mutants survive: two reads in ``line_ctrl`` that change nothing at the ports, and ``pix_mem_rst_n`` stuck inactive. No check that the specification supports catches the third, and a check at the line stores' pins, which caught the first two, is refused by the sign-off design check because it reaches inside the design.
      - 29 of 30 and 18 of 20 caught (limits 85% and 70%)
      - r10

@@ -156,3 +156,13 @@ Each run that decided something has a record beside this file. ``signoff.csv`` h
      - not run
      - 82,399
      - 1,160,788
+   * - `r12 <r12_window_region.rst>`_ try 3: coefficient halves as in try 1, window's first columns, lumas and classifier in a region between the columns during global placement, taken back
+     - ``44e9207`` with the change uncommitted
+     - global route
+     - +0.029
+     - 0
+     - -0.054 before the last repair
+     - 121 tracks on 93 edges after repair
+     - not run
+     - 81,549
+     - 1,152,797
