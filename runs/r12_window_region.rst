@@ -15,13 +15,13 @@ The change
 
 The coefficient registers stood in halves by macro, as in tries 1 and 2. Global placement then held these cells in a region between the columns (x 832.7 to 1147.0 um, y 301.9 to 1719.9 um, beside the line-store column and above the south band):
 
-- the first three columns of every window row (``g_bank[0]`` to ``g_bank[2]``, the registers from the multiplexer up to the first tap) and their clock gates,
+- columns 0 to 5 of every window row (``g_bank[0]`` to ``g_bank[2]``), from the registers behind the multiplexer to the first tap column, and their clock gates,
 - the luma registers and the classifier's registers,
 - the logic in front of all of these, back to the first register, SRAM, port or tie cell: 4,617 cells and 101,888 um2 in all.
 
 The region held only through the two global placements and was removed before repair, so repair and legalization stayed free. The later window columns, which hold the taps, were left free to stand towards the MAC arrays.
 
-A first placement with a region of the registers alone showed that the global placer keeps every cell that is not a member out of a region, with either of the two region types tried (inclusive and suggested): the read multiplexer, whose cells carry no unit name after synthesis, ended outside the region. That is why the logic in front of the registers joined it. Placement timing was then as in r09 (worst slack -0.936 ns at ``ahb_hreadyout``, the port that the clock tree mends, against -1.228 ns in r09).
+A first placement with a region of the registers alone showed that the global placer keeps every cell that is not a member out of a region, with either of the two region types tried (inclusive and suggested): the read multiplexer, whose cells carry no unit name after synthesis, ended outside the region. That is why the logic in front of the registers joined it. Placement timing was then as in r09 (worst slack -0.936 ns, at ``ahb_hreadyout`` as in r09, where it was -1.228 ns).
 
 Result
 ------
