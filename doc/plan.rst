@@ -321,6 +321,54 @@ The pixel input pins sit on the west edge beside the south band, the pixel outpu
 
 The macros block Metal1 to Metal4. Signals route on Metal2 to Metal5, and TopMetal1 carries the vertical power straps and the block's supply pins. TopMetal2 belongs to the chip grid and is not used. The straps' via stacks take six of the 17 vertical tracks of a routing cell, so the nearest strap outside a column stands more than 20 um from the east edges of both columns and the west edge of the coefficient column, where the wires from the mouths turn. Straps alternate every 37.8 um, so one always stands within 19 um of a mouth. Inside the coefficient channels within 60 um of a mouth, and outside the column within 25 um of it, the straps have no via stacks to the rails, which leaves the mouths all their tracks. Metal5 straps cross the macros' Metal4 supply pins in a macro grid, and ``VDD!`` and ``VDDARRAY!`` both go to VDD. The static IR drop on each rail must stay within 3%.
 
+Spare cells
+~~~~~~~~~~~
+
+Once the base masks are made, a change of function must be done in metal alone, so the standard-cell area carries groups of spare cells on a regular grid. Each group holds what a small change needs, every input tied within the group and every output open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Name
+   * - ``sg13g2_dfrbp_1``, flip-flop with asynchronous reset and both outputs
+     - 2
+     - ``dfrbp_0``, ``dfrbp_1``
+   * - ``sg13g2_mux2_1``
+     - 1
+     - ``mux2_0``
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - ``nand2_0``, ``nor2_0``
+   * - ``sg13g2_inv_1``
+     - 3
+     - ``inv_0`` to ``inv_2``
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1`` (AND-OR-invert, OR-AND-invert)
+     - 1 each
+     - ``a21oi_0``, ``o21ai_0``
+   * - ``sg13g2_xor2_1``
+     - 1
+     - ``xor2_0``
+   * - ``sg13g2_buf_8``, for a long net
+     - 1
+     - ``buf8_0``
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3, 1
+     - ``tielo_0`` to ``tielo_2``, ``tiehi_0``
+
+That is 16 cells and 239.5 um2 a group. A cell's full name gives the group by its grid row (from the south) and column (from the west), for example ``spare_r6_c10_nand2_0``, and the tie nets are ``spare_r6_c10_low_0`` to ``_low_2`` and ``spare_r6_c10_high``. The NAND2's inputs are tied high and all others low, the flops' D, clock and reset included, so the flops are held in reset and no clock reaches them. Each tie cell drives eight inputs at most, the library's fanout limit. No spare is in a scan chain.
+
+The grid is 210 um in x and 159.2 um in y. Its rows pass through the centres of the line-store channels, three rows to a pair (477.7 um), so that the capture registers in those channels have groups in their own channel's middle rows. In a full grid no point is more than 105 + 80 = 185 um (Manhattan) from a node, and every register must be within 200 um of a group. A node falls in one of these keep-outs and moves to the nearest free point of its grid cell, or has no group when none is free:
+
+* the line stores, grown by 20 um, which keeps the capture rows beside the pins free, and both mouths of each line-store channel (40 um in from the west end, 120 um from the east end);
+* the coefficient column grown by 10 um, the 100 um lane east of it in which the mouths' wires turn, and each coefficient channel's register blocks (430 um east of the column, 10 um above and below the channel);
+* the three channel corners whose edges overflowed in release 1.0 (``make corner-maps``), grown by 20 um.
+
+This gives 92 groups, 1,472 cells and 22,034 um2, which is 1.84% of the standard-cell area of 1,197,014 um2 without fill (run r13). The farthest register is 186.5 um from a group.
+
+The groups go in at the end of placement, after the repair, and each cell takes the free sites nearest its group's point, within 60 um across and eight rows (16 rows and 120 um where the logic is dense). No placed cell moves for them. They are then held in place, because the legalizer would move a cell out of the soft blockage of a line-store channel. Gates and ties are dont_touch, so no repair resizes or removes them. The flops are not, because the tree builder stops on a dont_touch flop. ``make check-spares`` counts every group and cell in a saved database and fails when one is missing, resized, unheld or off its point, or when a register stands more than 200 um from the nearest group.
+
 Clock tree and scan
 -------------------
 
