@@ -59,7 +59,7 @@ endef
 
 $(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST) $(FUNC_SDC) flow/pins.tcl))
 $(eval $(call layout_stage,pdn,$(FLOW_DIR)/floorplan.odb))
-$(eval $(call layout_stage,place,$(FLOW_DIR)/pdn.odb $(FUNC_SDC) flow/pins.tcl))
+$(eval $(call layout_stage,place,$(FLOW_DIR)/pdn.odb $(FUNC_SDC) flow/pins.tcl flow/spare_plan.tcl))
 $(eval $(call layout_stage,cts,$(FLOW_DIR)/place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/report.tcl $(LAYOUT_HOOKS)))
 $(eval $(call layout_stage,route,$(FLOW_DIR)/cts.odb $(FUNC_SDC) $(SHIFT_SDC) flow/report.tcl $(LAYOUT_HOOKS)))
 $(eval $(call layout_stage,eco,$(FLOW_DIR)/route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/report.tcl))
@@ -140,6 +140,28 @@ check_clock: $(CHECK_DB)
 	  $(call layout,flow/check_clock.tcl,$(FLOW_DIR)/check_clock.log); status=$$?; \
 	grep -E '^(FAIL|PASS|INFO)' $(FLOW_DIR)/check_clock.log; \
 	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(FLOW_DIR)/check_clock.log; then echo "FAIL check_clock stopped, see $(FLOW_DIR)/check_clock.log"; fi; exit $$status
+
+# spare groups against their plan, and every register within 200 um of one
+.PHONY: check-spares
+check-spares: $(CHECK_DB)
+	$(check_env) $(call layout,flow/check_spares.tcl,$(FLOW_DIR)/check_spares.log); status=$$?; \
+	grep -E '^(FAIL|PASS|INFO)' $(FLOW_DIR)/check_spares.log; \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(FLOW_DIR)/check_spares.log; then echo "FAIL check-spares stopped, see $(FLOW_DIR)/check_spares.log"; fi; exit $$status
+
+# The spare check on a copy of the database without one group, which it
+# must fail. SPARE_GROUP names the group.
+SPARE_GROUP ?= r6_c10
+.PHONY: check-spares-selftest
+check-spares-selftest: $(CHECK_DB)
+	@mkdir -p $(FLOW_DIR)/spares_selftest && \
+	CHECK_DB=$(CHECK_DB) SPARE_GROUP=$(SPARE_GROUP) SPARE_COPY=$(FLOW_DIR)/spares_selftest/dropped.odb \
+	  $(call layout,tests/spares/drop_group.tcl,$(FLOW_DIR)/spares_selftest/drop.log) || { echo "FAIL check-spares-selftest: no copy without group $(SPARE_GROUP)"; exit 1; }; \
+	if $(MAKE) --no-print-directory check-spares CHECK_DB=$(FLOW_DIR)/spares_selftest/dropped.odb > $(FLOW_DIR)/spares_selftest/check.log 2>&1; then \
+	  echo "FAIL check-spares-selftest: check-spares passed without group $(SPARE_GROUP)"; exit 1; fi; \
+	grep '^FAIL' $(FLOW_DIR)/spares_selftest/check.log; \
+	if grep -q '^FAIL spare groups: 91 of 92 found.*spare_$(SPARE_GROUP)_' $(FLOW_DIR)/spares_selftest/check.log; then \
+	  echo "PASS check-spares-selftest: check-spares failed on the missing group $(SPARE_GROUP)"; \
+	else echo "FAIL check-spares-selftest: check-spares failed for another reason"; exit 1; fi
 
 # the routed design against its gate, with signoff/pending
 check_route: $(CHECK_DB)
@@ -239,7 +261,7 @@ early: $(FLOW_DIR)/place.odb
 FINAL_DB := $(FLOW_DIR)/final.odb
 signoff: finish handoff
 	@status=0; \
-	for target in check_floorplan check_clock check_route check-handoff; do \
+	for target in check_floorplan check_clock check_route check-spares check-handoff; do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; \
 	for target in scan-sim xprop-sim latency; do \
 	  $(MAKE) --no-print-directory $$target NETLIST=$(FINAL_DB) || status=1; done; \
@@ -248,5 +270,5 @@ signoff: finish handoff
 	else echo "make signoff: a step failed, see above"; fi; exit $$status
 
 # the flow at full size as far as it goes, with its checks
-ci-flow: place check_floorplan check-macro-reset early route check_clock check_route
+ci-flow: place check_floorplan check-macro-reset early route check_clock check_route check-spares check-spares-selftest
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/final.odb

@@ -348,6 +348,120 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# Spare cells
+# Groups go in once the logic is placed and repaired, and each of their
+# cells takes free sites near its group's grid node, so that no placed
+# cell moves for them. They are held there. Every input is tied within
+# the group, the NAND2's high and the rest low, and outputs stay open.
+# Gates and ties are dont_touch. The flops are left free for the tree
+# builder, which stops on a dont_touch flop, and their clock pins are tied
+# low, so no clock reaches them and no chain takes them.
+source flow/spare_plan.tcl
+
+# row segments and the cells in them, by row, in dbu
+set segments {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set taken {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set spare_core [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+set spare_keepouts [spare_keepouts_of $block]
+
+# The free spot nearest to x y (um) for a cell of this width, within reach
+# um across and rows up or down, as {x row_y orient} in dbu.
+proc spare_spot {x y width reach rows} {
+  set row_height [expr {round(3.78 * $::dbu)}]
+  set target_x [expr {round($x * $::dbu)}]
+  set target_y [expr {round($y * $::dbu)}]
+  set first [expr {[$::core yMin] + int(floor(double($target_y - [$::core yMin]) / $row_height)) * $row_height}]
+  set best {}
+  for {set step -$rows} {$step <= $rows} {incr step} {
+    set row_y [expr {$first + $step * $row_height}]
+    if {![dict exists $::segments $row_y]} continue
+    set cells [lsort -integer -index 0 [expr {[dict exists $::taken $row_y] ? [dict get $::taken $row_y] : {}}]]
+    foreach segment [dict get $::segments $row_y] {
+      lassign $segment segment_x0 segment_x1 orient
+      set gap_x0 $segment_x0
+      foreach interval [concat $cells [list [list $segment_x1 $segment_x1]]] {
+        lassign $interval cell_x0 cell_x1
+        set low [expr {max($gap_x0, $target_x - round($reach * $::dbu))}]
+        set high [expr {min($cell_x0, $segment_x1, $target_x + round($reach * $::dbu)) - $width}]
+        set gap_x0 [expr {max($gap_x0, $cell_x1)}]
+        if {$high < $low} continue
+        set spot_x [expr {min(max($target_x - $width / 2, $low), $high)}]
+        set spot_x [expr {$segment_x0 + int(ceil(double($spot_x - $segment_x0) / $::site)) * $::site}]
+        if {$spot_x > $high} { set spot_x [expr {$spot_x - $::site}] }
+        if {$spot_x < $low} continue
+        set box_x0 [expr {$spot_x / double($::dbu)}]
+        set box_y0 [expr {$row_y / double($::dbu)}]
+        if {![spare_box_free $box_x0 $box_y0 [expr {$box_x0 + $width / double($::dbu)}] [expr {$box_y0 + 3.78}] $::spare_core $::spare_keepouts]} continue
+        set distance [expr {abs($spot_x + $width / 2 - $target_x) + abs($row_y + $row_height / 2 - $target_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $spot_x $row_y $orient] }
+      }
+    }
+  }
+  lrange $best 1 end
+}
+
+set spare_count 0
+set spare_sites [spare_sites $block]
+foreach spare_site $spare_sites {
+  lassign $spare_site group x y
+  set members {}
+  set inputs {low {} high {}}
+  # widest first
+  set cells [lsort -integer -decreasing -index 2 [lmap {name master} $spare_cells { list $name $master [[$db findMaster $master] getWidth] }]]
+  foreach entry $cells {
+    lassign $entry name master width
+    # where the logic is dense, the reach doubles
+    set spot [spare_spot $x $y $width 60 8]
+    if {$spot eq ""} { set spot [spare_spot $x $y $width 120 16] }
+    if {$spot eq ""} { error "spare plan: no free sites within 120 um of $x $y um" }
+    lassign $spot spot_x spot_y orient
+    set inst [odb::dbInst_create $block [$db findMaster $master] spare_${group}_$name]
+    $inst setOrient $orient
+    $inst setLocation $spot_x $spot_y
+    $inst setPlacementStatus FIRM
+    dict lappend taken $spot_y [list $spot_x [expr {$spot_x + $width}]]
+    incr spare_count
+    dict set members $name $inst
+    if {[string match tie* $name]} continue
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
+      dict lappend inputs [expr {[string match nand2* $name] ? "high" : "low"}] [$inst findITerm [$mterm getName]]
+    }
+  }
+
+  # each tie drives eight inputs at most
+  set index 0
+  foreach iterm [dict get $inputs low] {
+    set tie [dict get $members tielo_[expr {$index / 8}]]
+    set net [$block findNet spare_${group}_low_[expr {$index / 8}]]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block spare_${group}_low_[expr {$index / 8}]]
+      [$tie findITerm L_LO] connect $net
+    }
+    $iterm connect $net
+    incr index
+  }
+  set net [odb::dbNet_create $block spare_${group}_high]
+  [[dict get $members tiehi_0] findITerm L_HI] connect $net
+  foreach iterm [dict get $inputs high] { $iterm connect $net }
+  dict for {name inst} $members {
+    if {![string match dfrbp* $name]} { $inst setDoNotTouch 1 }
+  }
+}
+puts "spare cells: $spare_count in [llength $spare_sites] groups"
+
+detailed_placement
 check_placement
 check_power_grid -net VDD
 check_power_grid -net VSS
