@@ -163,6 +163,17 @@ check-spares-selftest: $(CHECK_DB)
 	  echo "PASS check-spares-selftest: check-spares failed on the missing group $(SPARE_GROUP)"; \
 	else echo "FAIL check-spares-selftest: check-spares failed for another reason"; exit 1; fi
 
+# Spare map for the integration notes: every spare cell with its group,
+# cell, lower-left corner and orientation. SPARE_MAP_SOURCE names the run in
+# its header.
+SPARE_MAP ?= doc/spare_map.csv
+SPARE_MAP_SOURCE ?= $(CHECK_DB)
+.PHONY: spare-map
+spare-map: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) SPARE_MAP=$(SPARE_MAP) SPARE_MAP_SOURCE="$(SPARE_MAP_SOURCE)" \
+	  $(call layout,flow/spare_map.tcl,$(FLOW_DIR)/spare_map.log) || { echo "FAIL spare-map: see $(FLOW_DIR)/spare_map.log"; exit 1; }
+	@grep '^spare map' $(FLOW_DIR)/spare_map.log
+
 # the routed design against its gate, with signoff/pending
 check_route: $(CHECK_DB)
 	mkdir -p $(REPORTS_DIR) && $(check_env) $(call layout,flow/check_route.tcl,$(FLOW_DIR)/check_route.log); status=$$?; \
