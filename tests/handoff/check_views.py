@@ -267,9 +267,12 @@ def check_netlist(args):
     totals = {fields[0]: int(fields[1]) for fields in lines if fields[0] in ("unannotated", "partial")}
     drivers = [fields[1:] for fields in lines if fields[0] == "driver"]
     loaded = [f"{driver} on {net}" for driver, net, loads in drivers if int(loads) > 0]
+    open_outputs = [driver for driver, net, loads in drivers if net == "none"]
     for driver, net, loads in drivers:
-        if int(loads) == 0:
+        if int(loads) == 0 and net != "none":
             print(f"INFO {name}: net {net} of {driver} loads no pin, so it has no wire and no parasitics")
+    if open_outputs:
+        print(f"INFO {name}: {len(open_outputs)} outputs drive no net, so they have no parasitics: {first_few(open_outputs)}")
     complete = (set(totals) == {"unannotated", "partial"} and totals["unannotated"] == len(drivers) and not unread)
     if not complete:
         passed &= report(False, name, f"the annotation report was not read whole ({totals}, {len(drivers)} drivers listed"

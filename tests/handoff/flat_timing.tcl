@@ -33,7 +33,12 @@ foreach line [split $text "\n"] {
     puts $table "partial $count"
   } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
     set pin [get_pins $name]
-    set net [get_nets -of_objects $pin]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} {
+      # an open output, as on the spare cells
+      puts $table "driver [get_full_name $pin] none 0"
+      continue
+    }
     set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
     incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
     puts $table "driver [get_full_name $pin] [get_full_name $net] $loads"

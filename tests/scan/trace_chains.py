@@ -21,6 +21,7 @@ PLAIN_FLOP = re.compile(r"sg13g2_df\w+$")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)\w*$")
 INVERTER = re.compile(r"sg13g2_inv_\w+$")
 CLOCK_GATE = re.compile(r"sg13g2_(s?lgcp)_\w+$")
+SPARE_FLOP = re.compile(r"spare_(r\d+_c\d+)_dfrbp_\d+$")
 
 TOKEN = re.compile(r"""
     (?P<space>\s+|//[^\n]*|/\*.*?\*/)
@@ -293,13 +294,22 @@ def trace(netlist):
             errors.append(f"chain {chain}: clocked by {clock}, not {CLOCK_OF_CHAIN[chain]}")
         chains.append((chain, order, int(inverted), clock, result))
 
-    # every flop on exactly one chain
+    # Every flop on exactly one chain. An unused spare flop is left out of
+    # the chains by design: its clock pin hangs on its own group's tie.
     missing = []
+    spares = 0
     for instance, cell in netlist.cells.items():
         if SCAN_FLOP.match(cell) and instance not in owner:
             missing.append(instance)
         elif PLAIN_FLOP.match(cell):
-            missing.append(instance)
+            group = SPARE_FLOP.match(instance)
+            clock = netlist.root(netlist.pins[instance].get("CLK") or "")
+            if group and clock.startswith(f"spare_{group.group(1)}_low_"):
+                spares += 1
+            else:
+                missing.append(instance)
+    if spares:
+        print(f"unused spare flops, on no chain: {spares}")
     if missing:
         errors.append(f"{len(missing)} flops on no chain, for example {', '.join(sorted(missing)[:3])}")
     return chains, errors
