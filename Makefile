@@ -237,6 +237,30 @@ measure-nets: $(CHECK_DB)
 	  grep -E '^(FAIL|PASS)' $(FLOW_DIR)/measure_nets_$$corner.log || { echo "FAIL measure-nets stopped at $$corner, see $(FLOW_DIR)/measure_nets_$$corner.log"; status=1; }; \
 	done; exit $$status
 
+# Metal-only ECO: a patch of spare-cell connections on the routed, filled
+# layout, without moving a cell or another net's wire, into a folder of
+# its own
+ECO_PATCH ?= eco/rehearsal.eco
+ECO_START ?= $(FLOW_DIR)
+ECO_DIR ?= build/metal_eco
+PYTHON_EXE ?= python3
+.PHONY: metal-eco metal-eco-masks
+metal-eco: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.lyt &: $(ECO_START)/final.odb $(ECO_PATCH) flow/metal_eco.tcl flow/setup.tcl flow/report.tcl $(LAYOUT_HOOKS)
+	mkdir -p $(ECO_DIR) && env RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports ECO_START=$(ECO_START) ECO_PATCH=$(ECO_PATCH) ECO_DIR=$(ECO_DIR) \
+	  /usr/bin/time -f "metal_eco: %e s, %M KB" -o $(ECO_DIR)/metal_eco_runtime.txt $(call layout,flow/metal_eco.tcl,$(ECO_DIR)/metal_eco.log)
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(ECO_DIR)/final.lyt
+	/usr/bin/time -f "gds: %e s, %M KB" -o $(ECO_DIR)/gds_runtime.txt env GDS_ALLOW_EMPTY='$(SRAM_PLACEHOLDERS)' klayout -zz -rd design_name=$(TOP) \
+	  -rd in_def=$(ECO_DIR)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(ECO_DIR)/final.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/gds.log 2>&1
+
+# GDS layers that the ECO changed, against the GDS of its start
+metal-eco-masks: $(ECO_DIR)/final.gds
+	$(PYTHON_EXE) flow/mask_diff.py $(ECO_START)/final.gds $< --layer-names $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp > $(ECO_DIR)/mask_diff.txt; \
+	status=$$?; cat $(ECO_DIR)/mask_diff.txt; exit $$status
+
 # own checks on netlists
 include tests/checks.mk
 -include tools/equiv.mk
