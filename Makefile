@@ -174,6 +174,11 @@ spare-map: $(CHECK_DB)
 	  $(call layout,flow/spare_map.tcl,$(FLOW_DIR)/spare_map.log) || { echo "FAIL spare-map: see $(FLOW_DIR)/spare_map.log"; exit 1; }
 	@grep '^spare map' $(FLOW_DIR)/spare_map.log
 
+# picture of the spare groups on the final DEF
+.PHONY: spare-picture
+spare-picture: $(FLOW_DIR)/final.odb
+	klayout -zz -r flow/spare_picture.py -rd def=$(FLOW_DIR)/final.def -rd out=$(REPORTS_DIR)/spares.png
+
 # the routed design against its gate, with signoff/pending
 check_route: $(CHECK_DB)
 	mkdir -p $(REPORTS_DIR) && $(check_env) $(call layout,flow/check_route.tcl,$(FLOW_DIR)/check_route.log); status=$$?; \
