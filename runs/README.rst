@@ -166,3 +166,43 @@ Each run that decided something has a record beside this file. ``signoff.csv`` h
      - not run
      - 81,549
      - 1,152,797
+   * - `r13 <r13_spares.rst>`_ spare cells in free sites at the end of placement, the release 1.1 layout
+     - ``2fc27a6``
+     - detailed route, ECO, GDS
+     - +0.276
+     - 0
+     - +0.127
+     - 8 tracks on 8 edges after repair
+     - 0
+     - 86,334
+     - 1,197,014
+   * - `r14 <r14_metal_eco.rst>`_ metal-only ECO rehearsal on r13, frozen, logic, timing, routing and deck checks
+     - ``4582720``
+     - ECO, GDS, partial sign-off
+     - +0.327
+     - 0
+     - +0.127
+     - not run
+     - 0
+     - 86,334
+     - 1,197,014
+   * - `r15 <r15_record.rst>`_ ``make signoff SIGNOFF_ARGS=--record``, SIGNOFF PASS, two own scripts failed on the spares
+     - ``bcf28e2``
+     - whole sign-off
+     - +0.327
+     - 0
+     - +0.127
+     - 8 tracks on 8 edges after repair
+     - 0
+     - 86,334
+     - 1,197,014
+   * - `r16 <r16_release.rst>`_ release run of 1.1
+     - ``f2278f5``
+     - whole sign-off, release
+     - +0.327
+     - 0
+     - +0.127
+     - 8 tracks on 8 edges after repair
+     - 0
+     - 86,334
+     - 1,197,014

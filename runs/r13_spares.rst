@@ -106,7 +106,7 @@ The edges after repair, from ``route_congestion_final.rpt`` (x and y of the gcel
    :width: 600
    :alt: global routes after repair, 8 edges one track over at the lowest and top coefficient mouths and at the line-store column's east edge
 
-The issue's bar for the candidate, no more overflow than r09 and no edge that r09 does not list, is missed: 8 edges against 6, 4 of them not r09's. The route stage lets the layout go on, since ``signoff/pending`` lists the overflow item, and its row now gives this figure. Every edge has free real tracks, and detailed routing ended with 0 violations.
+The bar for the candidate of 1.1, no more overflow than r09 and no edge that r09 does not list, is missed: 8 edges against 6, 4 of them not r09's. The route stage lets the layout go on, since ``signoff/pending`` lists the overflow item, and its row now gives this figure. Every edge has free real tracks, and detailed routing ended with 0 violations.
 
 Checks
 ------
