@@ -8,7 +8,7 @@ Views
 
 ``make handoff`` builds every view from the routed database into ``build/handoff/`` (``HANDOFF_DIR``), in about 20 seconds once the layout is finished. The layout tool writes each part in a session of its own: the LEF and the netlist together, the SPEF and Liberty view of each corner with that corner alone, and the SDC of each mode with both corners and their SPEF loaded.
 
-The views of release 1.0 come from commit ``3b2244d``, as ``make signoff`` built them in the release run r10. A second build of the same layout in another checkout gave the same files, apart from the time stamps in the GDS.
+The views of release 1.1 come from commit ``f2278f5``, as ``make signoff`` built them in the release run r16. The record run r15 built the same layout in another checkout. The views of release 1.0 come from ``3b2244d`` (release run r10) and are rebuilt as the release notes say.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +35,7 @@ The views of release 1.0 come from commit ``3b2244d``, as ``make signoff`` built
      - ``jimenor_rce_func.sdc``, ``jimenor_rce_shift.sdc``
      - the block's own constraints by mode, with every port delay against a register clock pin
 
-The netlist holds the scan flops and their chains, the clock tree, the repair buffers, the tie cells and the antenna diodes, so with the SPEF the block can be timed flat as it was routed. Only the filler cells are left out, because they have no signal pins, and the power connections, because Verilog carries no supply. Both SPEF files hold one extraction, scaled for each corner. Note that 50 drivers have no parasitics in them, because their nets load nothing and so have no wire: unused SRAM outputs (``A_DOUT[63:60]`` of the six line stores and ``A_DOUT[63:54]`` of coefficient memory 5, whose word bits 383:374 are never read) and 16 tie-low cells whose outputs are unconnected.
+The netlist holds the scan flops and their chains, the clock tree, the repair buffers, the tie cells and the antenna diodes, so with the SPEF the block can be timed flat as it was routed. Only the filler cells are left out, because they have no signal pins, and the power connections, because Verilog carries no supply. Both SPEF files hold one extraction, scaled for each corner. Note that 1,338 drivers have no parasitics in them, because their nets load nothing and so have no wire: the 1,288 open outputs of the spare cells, unused SRAM outputs (``A_DOUT[63:60]`` of the six line stores and ``A_DOUT[63:54]`` of coefficient memory 5, whose word bits 383:374 are never read) and 16 tie-low cells whose outputs are unconnected.
 
 Timing views
 ~~~~~~~~~~~~
@@ -68,17 +68,17 @@ The block uses Metal1 to TopMetal1 everywhere, and its LEF obstructs those layer
 Power
 -----
 
-The block has one supply, VDD and VSS, on vertical TopMetal1 straps 2.2 um wide that run the full core height and end in block pins, alternating VDD and VSS 37.8 um apart. The chip grid must connect to every strap from TopMetal2. The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are both tied to VDD inside the block. The static IR drop limit of 3% per rail is the block's share, measured from its TopMetal1 pins, so the chip's own drop down to those pins comes on top. In the release run r10 the workload (one 960x20 frame at 8.0 ns with a coefficient write every 64 cycles) drew 167.8 mW at the typical corner, 57.4 mW of it in the SRAMs and 29.0 mW in the clock tree, and the static drop from the TopMetal1 pins was 0.12% on VDD and 0.13% on VSS. The power is an estimate, since its activity comes from a simulation without cell delays. Within 60 um of each coefficient channel mouth the straps have no via stacks to the rails below, which does not change what the chip grid must connect.
+The block has one supply, VDD and VSS, on vertical TopMetal1 straps 2.2 um wide that run the full core height and end in block pins, alternating VDD and VSS 37.8 um apart. The chip grid must connect to every strap from TopMetal2. The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are both tied to VDD inside the block. The static IR drop limit of 3% per rail is the block's share, measured from its TopMetal1 pins, so the chip's own drop down to those pins comes on top. In the release run r16 the workload (one 960x20 frame at 8.0 ns with a coefficient write every 64 cycles) drew 167.3 mW at the typical corner, 57.4 mW of it in the SRAMs and 29.4 mW in the clock tree, and the static drop from the TopMetal1 pins was 0.11% on each rail. The spares' leakage is about 0.28 uW, from the Liberty's cell leakage. The power is an estimate, since its activity comes from a simulation without cell delays. Within 60 um of each coefficient channel mouth the straps have no via stacks to the rails below, which does not change what the chip grid must connect.
 
 Metal fill
 ----------
 
-The block carries no metal fill, so the kit's density rules must be met at chip level, and the timing views and SPEF include no fill coupling. No margin for that coupling was measured. The views' setup slack at the slow corner (0.19 ns in run r10) and hold slack at the fast corner (0.13 ns) are what is left for it and for the chip's own variation.
+The block carries no metal fill, so the kit's density rules must be met at chip level, and the timing views and SPEF include no fill coupling. No margin for that coupling was measured. The views' setup slack at the slow corner (0.33 ns in run r16) and hold slack at the fast corner (0.13 ns) are what is left for it and for the chip's own variation.
 
 Clocks and resets
 -----------------
 
-``pix_clk`` (8.0 ns) and ``hclk`` (10.0 ns) are asynchronous to each other. The insertion delay of ``pix_clk`` inside the block is at most 3.0 ns, because the scaler and the timing controller register our ports off the same chip tree. The port budgets (3.2 ns on the pixel input, 3.6 ns on the pixel output, 5.0 ns on AHB-Lite and ``hresetn``) count from the mean clock arrival at our port registers, which the routed block gives as follows (run r10, func):
+``pix_clk`` (8.0 ns) and ``hclk`` (10.0 ns) are asynchronous to each other. The insertion delay of ``pix_clk`` inside the block is at most 3.0 ns, because the scaler and the timing controller register our ports off the same chip tree. The port budgets (3.2 ns on the pixel input, 3.6 ns on the pixel output, 5.0 ns on AHB-Lite and ``hresetn``) count from the mean clock arrival at our port registers, which the routed block gives as follows (run r16, func):
 
 .. list-table::
    :header-rows: 1
@@ -88,17 +88,40 @@ Clocks and resets
      - Typical (1.20 V, 25 C)
      - Fast (1.32 V, -40 C)
    * - ``pix_clk``, mean arrival at port registers
-     - 2.00 ns
-     - 1.298 ns
-     - 0.892 ns
+     - 2.044 ns
+     - 1.306 ns
+     - 0.882 ns
    * - ``hclk``, mean arrival at port registers
-     - 1.091 ns
-     - 0.713 ns
-     - 0.496 ns
+     - 1.104 ns
+     - 0.722 ns
+     - 0.503 ns
 
-The latest ``pix_clk`` register sees 2.090 ns at the slow corner, with 0.391 ns of skew over every register and SRAM clock pin (run r10, ``make check_clock``). The hand-off SDC gives the port delays as numbers against the reference registers of the routed block.
+The latest ``pix_clk`` register sees 2.153 ns at the slow corner, with 0.466 ns of skew over every register and SRAM clock pin (run r16, ``make check_clock``). The hand-off SDC gives the port delays as numbers against the reference registers of the routed block.
 
 ``pix_rst_n`` and ``hresetn`` may be asserted at any time. ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite requires, and is timed as an AHB-Lite input in func, so its release meets recovery and removal at the registers it clears. ``pix_rst_n`` may be released at any time. ``pix_rst_n`` must stay low for at least 4 ``pix_clk`` cycles with ``pix_clk`` running, and ``hresetn`` for at least 8 ``hclk`` cycles with both clocks running. After reset, software programs ``WIDTH`` and ``HEIGHT``, writes the coefficient words (each with ``COEF_WDATA0`` to ``COEF_WDATA11``, ``COEF_ADDR`` and ``COEF_CMD``), and then sets ``CTRL.ENABLE``. The coefficient memories keep their contents across a pixel reset but not across power-down.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The block carries 92 groups of 16 spare cells on a grid of 210 x 159.2 um over its standard-cell area, every register within 200 um of one (the plan's section on spare cells). Each group has two flip-flops with asynchronous reset, a 2:1 multiplexer, a NAND2, a NOR2, three inverters, an AND-OR-invert, an OR-AND-invert, an XOR2, a ``sg13g2_buf_8`` and its own tie cells. ``doc/spare_map.csv`` lists every spare cell with its group, cell, lower-left corner in um and orientation. It is generated by ``make spare-map`` from the final database of the release build, and ``make check-spares`` checks any saved database against the plan.
+
+A spare's inputs hang on its group's tie nets (``spare_r6_c10_low_0`` to ``_low_2`` tied low, ``spare_r6_c10_high`` tied high, which only the NAND2 uses) and its outputs are open. The flops are held in reset with their clock tied low, so a flop that is taken into use needs its D, clock and reset pins all moved. Its clock then joins a branch of the tree that nobody balanced for it, so its skew must be checked, and it joins no scan chain. The gates and ties are dont_touch.
+
+A change is written as a patch under ``eco/`` and applied by ``make metal-eco ECO_PATCH=eco/NAME.eco``, which starts from the routed, filled layout in ``build/flow`` (``ECO_START``) and writes the patched database, DEF, GDS and netlist into ``build/metal_eco`` (``ECO_DIR``). A patch has one edit a line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Edit
+   * - ``net NAME``
+     - creates a net
+   * - ``connect INST PIN NET``
+     - takes the pin off its tie or old net and puts it on ``NET``
+   * - ``disconnect INST PIN``
+     - leaves the pin open
+
+Names are written as the DEF writes them, with brackets escaped (``u_pix_in.wr_data\[28\]``), and ``#`` starts a comment. The stage removes the wires of every net that an edit touched, the spares' tie nets included, and routes them again. The wires of the nets within 30 um (``ECO_HOLD_MARGIN``) of their pins are held as they are during that route. The stage stops without writing anything when a cell moved, another net's wire changed, or the router, the design rules, the antenna check, the wiring check or the placement check found a fault. ``make metal-eco-masks`` then lists the GDS layers that differ from the start. ``signoff run signoff/jimenor_rce_eco.toml --only logic,timing,routing,decks --out build/signoff_eco`` judges the result against the limits of the block, with the logic, base layers, ports, pins, pin order, outline and clock tree of the start frozen. ``eco/rehearsal.eco`` is a change that keeps function, rehearsed in run r14 on the layout of release 1.1: it rerouted 7 nets and changed Metal2 to Metal4 and Via1 to Via3 only. A change of function is written the same way, and its RTL and tests as a patch that the project applies to a copy, and the ``logic`` item of the frozen check is then left out.
 
 Test
 ----

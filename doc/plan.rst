@@ -315,7 +315,7 @@ A macro is 784.48 um wide and 191.34 um tall. In each pair the lower macro is mi
 
 A channel opens only at its two ends, so every wire to its pins passes one of its mouths. A mouth 80 um high is 11 global-routing cells of about 22 horizontal tracks each, after the derating that keeps detailed routing fast. A line-store pair takes its write data by the west mouth, from the lane along the west edge, and sends its 120 captured bits by the east one into the window. Its channels are 80 um high and hold the capture registers, each in one of the two rows beside its ``A_DOUT`` pin. A coefficient pair sends 128 read bits and takes 128 write bits by its east mouth, next to the MAC arrays. Its channel holds no cells, and is 120, 110 and 100 um high from the south, because the lower channels also carry through-routes between the window and the MAC arrays and the lowest one's mouth meets the AHB-Lite bus. East of each coefficient pair, behind a 100 um lane in which the mouth's wires turn, stand its capture (E7) and read registers, then its staging registers, in blocks of 24 rows whose columns are 2.4 um apart. So the line-store column is 6 x 191.34 + 3 x 80 + 2 x 15 = 1,418 um tall and the coefficient column 1,508 um, and the south band under them is 279 and 189 um high.
 
-Global placement keeps every other cell out of the channels (soft blockages) and spreads to 45%, and the MAC region starts at about 40% density. It must start at or below 55%, because the clock tree, scan and repair add 15 to 20 points and the product trees are wire-heavy. Global routing after repair must end without overflow before detailed routing starts. At this outline it ends with 6 routing-cell edges one track over their derated capacity, all with free tracks (run r09), which ``signoff/pending`` lists.
+Global placement keeps every other cell out of the channels (soft blockages) and spreads to 45%, and the MAC region starts at about 40% density. It must start at or below 55%, because the clock tree, scan and repair add 15 to 20 points and the product trees are wire-heavy. Global routing after repair must end without overflow before detailed routing starts. At this outline it ends with 8 routing-cell edges one track over their derated capacity in release 1.1 (run r13) and 6 in release 1.0 (run r09), all with free tracks, which ``signoff/pending`` lists.
 
 The pixel input pins sit on the west edge beside the south band, the pixel output pins on the east edge, and the AHB-Lite, scan, clock and reset pins on the south edge, AHB-Lite under the coefficient column and ``pix_clk`` near the center. The pixel taps (510 bits) cross the coefficient column on Metal5 over the macros.
 
