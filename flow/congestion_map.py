@@ -12,7 +12,7 @@ import pya
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_picture as picture
-from layout_picture import SRAM, fail, read_lines
+from layout_picture import SRAM, fail
 
 picture.script = "congestion_map"
 WIDTH = 800
@@ -35,19 +35,6 @@ def read_macros(path):
     return units, die, [(x, y, orient) for _, master, x, y, orient in components if master == SRAM]
 
 
-def read_size(path):
-    in_macro = False
-    for line in read_lines(path):
-        words = line.split()
-        if words[:2] == ["MACRO", SRAM]:
-            in_macro = True
-        elif in_macro and words[:1] == ["SIZE"] and len(words) >= 4:
-            return float(words[1]), float(words[3])
-        elif in_macro and words[:2] == ["END", SRAM]:
-            break
-    fail(f"{path}: no SIZE for {SRAM}")
-
-
 # settings
 for name in ("report", "def", "out", "title"):
     if not given[name]:
@@ -59,7 +46,7 @@ lef_path = given["lef"] or os.path.join(os.environ.get("FLOW_HOME", ""), "platfo
 
 edges = picture.read_congestion(given["report"])
 units, die_points, macros = read_macros(given["def"])
-sram_width, sram_height = read_size(lef_path)
+sram_width, sram_height = picture.read_sram_size(lef_path)
 if not macros:
     print(f"congestion_map: warning, no {SRAM} in {given['def']}", file=sys.stderr)
 

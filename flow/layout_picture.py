@@ -74,6 +74,20 @@ POINT = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 PLACEMENT = re.compile(r"^-\s+(\S+)\s+(\S+).*\+\s*(?:FIXED|PLACED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 
 
+# the SRAM's width and height in um, from its LEF
+def read_sram_size(path):
+    in_macro = False
+    for line in read_lines(path):
+        words = line.split()
+        if words[:2] == ["MACRO", SRAM]:
+            in_macro = True
+        elif in_macro and words[:1] == ["SIZE"] and len(words) >= 4:
+            return float(words[1]), float(words[3])
+        elif in_macro and words[:2] == ["END", SRAM]:
+            break
+    fail(f"{path}: no SIZE for {SRAM}")
+
+
 def read_def(path):
     units = None
     die = None

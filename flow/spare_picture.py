@@ -13,7 +13,7 @@ import pya
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_picture as picture
-from layout_picture import SRAM, fail, read_lines
+from layout_picture import SRAM, fail
 
 picture.script = "spare_picture"
 WIDTH = 800
@@ -23,19 +23,6 @@ MARK = 24.0
 GROUP = re.compile(r"spare_(r\d+_c\d+)_")
 
 
-def read_size(path):
-    in_macro = False
-    for line in read_lines(path):
-        words = line.split()
-        if words[:2] == ["MACRO", SRAM]:
-            in_macro = True
-        elif in_macro and words[:1] == ["SIZE"] and len(words) >= 4:
-            return float(words[1]), float(words[3])
-        elif in_macro and words[:2] == ["END", SRAM]:
-            break
-    fail(f"{path}: no SIZE for {SRAM}")
-
-
 for name in ("def", "out"):
     if not given[name]:
         fail(f"no -rd {name}=...")
@@ -43,7 +30,7 @@ picture.remove_old(given["out"])
 lef_path = given["lef"] or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/ihp-sg13g2/lef", SRAM + ".lef")
 
 units, die_points, components = picture.read_def(given["def"])
-sram_width, sram_height = read_size(lef_path)
+sram_width, sram_height = picture.read_sram_size(lef_path)
 
 # group centres from the cells' lower left corners
 groups = {}
