@@ -267,6 +267,79 @@ The read word crosses as held data. For a read command only, the pixel side load
 
 The pixel-reset status is caught asynchronously by a ``reset_sync`` on ``hclk`` whose clear is ``pix_rst_n``, then passed through a further ``sync_2ff``, so that both of its edges reach the request and bus logic synchronously. While the status is 1 the request is dropped and every coefficient-port access gets ERROR. The marker error toggles are reset with the pixel domain, so the fabric side follows the toggles without raising flags while the status is 1.
 
+Synchronizers
+~~~~~~~~~~~~~
+
+Every synchronizer is an instance of ``sync_2ff`` or ``reset_sync``, and the layout finds them by those wrappers alone. The RTL is elaborated with only the two wrappers kept as modules, which lists their instances (``build/synth/synchronizers.txt``), and in the netlist a synchronizer's stages are the flops under its instance name, ordered from D to Q. There are eight, with ten chains of two stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Bits
+     - From
+     - To
+     - Receiving logic
+     - Stages placed
+   * - ``u_coef_cdc.u_request_sync``
+     - 1
+     - ``hclk`` (command request)
+     - ``pix_clk``
+     - pixel side of the handshake in ``u_coef_cdc`` (take, settle and request-low logic)
+     - beside that logic, south-east of the coefficient column
+   * - ``u_coef_cdc.u_ack_sync``
+     - 1
+     - ``pix_clk`` (acknowledge)
+     - ``hclk``
+     - fabric side of the handshake in ``u_coef_cdc`` (busy, done and the ``COEF_RDATAn`` copy)
+     - beside that logic, east of the coefficient column
+   * - ``u_ahb_regs.u_toggle_sync``
+     - 3
+     - ``pix_clk`` (marker error toggles)
+     - ``hclk``
+     - the ``toggle_seen`` registers of ``u_ahb_regs``
+     - one column a bit, beside those registers
+   * - ``u_coef_cdc.u_pix_status``
+     - 1
+     - ``pix_rst_n``
+     - ``hclk``
+     - the first stage of ``u_pix_status_sync``, through the test-mode multiplexer
+     - directly below ``u_pix_status_sync``
+   * - ``u_coef_cdc.u_pix_status_sync``
+     - 1
+     - ``hclk`` (status out of ``u_pix_status``)
+     - ``hclk``
+     - the request and bus-response logic that reads ``pix_reset``
+     - beside that logic
+   * - ``u_pix_rst_sync``
+     - 1
+     - ``pix_rst_n``
+     - ``pix_clk``
+     - the pixel reset tree, from the test-mode multiplexer
+     - beside the tree's first cells
+   * - ``u_pix_mem_rst``
+     - 1
+     - ``pix_clk`` (synchronized reset, asserted at once)
+     - ``pix_clk``
+     - the registers at the macros' enable and address pins
+     - at the centre of those registers, between the columns
+   * - ``u_h_rst_sync``
+     - 1
+     - ``hresetn``
+     - ``hclk``
+     - the fabric reset tree, from the test-mode multiplexer
+     - beside the tree's first cells
+
+Each stage must stand within 25 um (Manhattan, between cell centres) of the stage before it, in the same or the next row, with no other cell and no other load on the net between them, and the pair stands beside its receiving logic rather than beside its source. The time that a wire or buffer takes between the stages comes off the time that the first stage has to resolve, and the failure rate rises exponentially with it. The first stage's input carries the long wire instead, and the crossing's 8.0 ns ``set_max_delay`` bounds it.
+
+The flow places them once global placement has spread the logic. For each synchronizer it takes the centre of the cells that the last stages drive (looking through one gate, such as a reset synchronizer's test-mode multiplexer), stacks the stages of each bit in consecutive rows there, one column a bit, and holds them (FIRM). The gate on a last stage's output is moved beside the stack. A synchronizer whose output reaches another one's first stage is placed after it, which puts ``u_pix_status`` under ``u_pix_status_sync``. Later stages can't pull them apart, because:
+
+* the legalizer never moves a held cell, so the repairs after placement, the clock tree and the timing ECO place their buffers around the stages;
+* the nets between stages are dont_touch, so no repair buffers them, while resizing keeps a cell's origin;
+* the scan chains take a synchronizer's stages one after the other, so the net between two stages carries only the next stage's D and scan input, and a later stage never ends another chain.
+
+``make check-synchronizers`` measures, in any saved database, the distance and rows between consecutive stages, the cells and other loads on the net between them and the stage-to-stage setup slack at the slow corner, and fails on a stage beyond 25 um or one row, or on any cell or load between.
+
 Resets and modes
 ----------------
 
