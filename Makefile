@@ -14,6 +14,7 @@ include tools/tools.mk
 export RESULTS_DIR := $(FLOW_DIR)
 export REPORTS_DIR := $(FLOW_DIR)/reports
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+export SYNCHRONIZER_LIST := $(SYNTH_DIR)/synchronizers.txt
 export FUNC_SDC
 export SHIFT_SDC
 # options of the layout tool's own that the layout scripts ask for
@@ -47,6 +48,10 @@ $(SYNTH_DIR)/synth.key: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.key
 	$(call timed,synth) $(call synthesize,$@,$(SYNTH_DIR),$(FUNC_SDC),$(RTL_FILES))
 
+# Every instance of the synchronizer wrappers, from the elaborated RTL
+$(SYNCHRONIZER_LIST): $(RTL_FILES) tools/synchronizers.tcl tools/tools.mk
+	mkdir -p $(@D) && $(call list_synchronizers,$@,$(SYNTH_DIR),$(RTL_FILES))
+
 # Each layout stage starts from the database that the stage before it saved.
 # stage name, inputs besides its own script and the shared settings
 define layout_stage
@@ -59,7 +64,7 @@ endef
 
 $(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST) $(FUNC_SDC) flow/pins.tcl))
 $(eval $(call layout_stage,pdn,$(FLOW_DIR)/floorplan.odb))
-$(eval $(call layout_stage,place,$(FLOW_DIR)/pdn.odb $(FUNC_SDC) flow/pins.tcl flow/spare_plan.tcl))
+$(eval $(call layout_stage,place,$(FLOW_DIR)/pdn.odb $(FUNC_SDC) flow/pins.tcl flow/spare_plan.tcl flow/synchronizers.tcl $(SYNCHRONIZER_LIST)))
 $(eval $(call layout_stage,cts,$(FLOW_DIR)/place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/report.tcl $(LAYOUT_HOOKS)))
 $(eval $(call layout_stage,route,$(FLOW_DIR)/cts.odb $(FUNC_SDC) $(SHIFT_SDC) flow/report.tcl $(LAYOUT_HOOKS)))
 $(eval $(call layout_stage,eco,$(FLOW_DIR)/route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/report.tcl))
@@ -162,6 +167,32 @@ check-spares-selftest: $(CHECK_DB)
 	if grep -q '^FAIL spare groups: 91 of 92 found.*spare_$(SPARE_GROUP)_' $(FLOW_DIR)/spares_selftest/check.log; then \
 	  echo "PASS check-spares-selftest: check-spares failed on the missing group $(SPARE_GROUP)"; \
 	else echo "FAIL check-spares-selftest: check-spares failed for another reason"; exit 1; fi
+
+# Synchronizer stages: distance, rows and cells between, and setup slack
+.PHONY: check-synchronizers
+check-synchronizers: $(CHECK_DB) $(SYNCHRONIZER_LIST)
+	$(check_env) $(call layout,flow/check_synchronizers.tcl,$(FLOW_DIR)/check_synchronizers.log); status=$$?; \
+	grep -E '^(FAIL|PASS|INFO)' $(FLOW_DIR)/check_synchronizers.log; \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(FLOW_DIR)/check_synchronizers.log; then echo "FAIL check-synchronizers stopped, see $(FLOW_DIR)/check_synchronizers.log"; fi; exit $$status
+
+# The synchronizer check on a copy of the placed database in which one
+# second stage is moved 100 um away, which it must fail. The placed
+# database is used because extraction refuses a routed one with a moved
+# cell. MOVED_STAGE names the synchronizer.
+MOVED_STAGE ?= u_coef_cdc.u_request_sync
+SELFTEST_DIR := $(FLOW_DIR)/synchronizers_selftest
+.PHONY: check-synchronizers-selftest
+check-synchronizers-selftest: $(FLOW_DIR)/place.odb $(SYNCHRONIZER_LIST)
+	@mkdir -p $(SELFTEST_DIR) && \
+	CHECK_DB=$(FLOW_DIR)/place.odb MOVED_STAGE=$(MOVED_STAGE) MOVED_COPY=$(SELFTEST_DIR)/moved.odb \
+	  $(call layout,tests/synchronizers/move_stage.tcl,$(SELFTEST_DIR)/move.log) || { echo "FAIL check-synchronizers-selftest: no copy with $(MOVED_STAGE) moved"; exit 1; }; \
+	if CHECK_DB=$(SELFTEST_DIR)/moved.odb CHECK_FUNC_SDC=$(CHECK_FUNC_SDC) CHECK_PARASITICS=$(SELFTEST_DIR)/parasitics CHECK_REPORTS=$(SELFTEST_DIR) \
+	  $(call layout,flow/check_synchronizers.tcl,$(SELFTEST_DIR)/check.log); then \
+	  echo "FAIL check-synchronizers-selftest: check-synchronizers passed with $(MOVED_STAGE) moved"; exit 1; fi; \
+	grep '^FAIL' $(SELFTEST_DIR)/check.log; \
+	if grep -q '^FAIL synchronizer stages: .*$(MOVED_STAGE)\.meta[^ ]* to $(MOVED_STAGE)\.q[^ ]*: 10[0-9]\.[0-9] um' $(SELFTEST_DIR)/check.log; then \
+	  echo "PASS check-synchronizers-selftest: check-synchronizers failed on the moved stage of $(MOVED_STAGE)"; \
+	else echo "FAIL check-synchronizers-selftest: check-synchronizers failed for another reason"; exit 1; fi
 
 # Spare map for the integration notes: every spare cell with its group,
 # cell, lower-left corner and orientation. SPARE_MAP_SOURCE names the run in
@@ -301,7 +332,7 @@ early: $(FLOW_DIR)/place.odb
 FINAL_DB := $(FLOW_DIR)/final.odb
 signoff: finish handoff
 	@status=0; \
-	for target in check_floorplan check_clock check_route check-spares check-handoff; do \
+	for target in check_floorplan check_clock check_route check-spares check-synchronizers check-handoff; do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; \
 	for target in scan-sim xprop-sim latency; do \
 	  $(MAKE) --no-print-directory $$target NETLIST=$(FINAL_DB) || status=1; done; \
@@ -310,5 +341,6 @@ signoff: finish handoff
 	else echo "make signoff: a step failed, see above"; fi; exit $$status
 
 # the flow at full size as far as it goes, with its checks
-ci-flow: place check_floorplan check-macro-reset early route check_clock check_route check-spares check-spares-selftest
+ci-flow: place check_floorplan check-macro-reset early route check_clock check_route check-spares check-spares-selftest \
+  check-synchronizers check-synchronizers-selftest
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/final.odb

@@ -37,6 +37,11 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: [llength $scan_flops]"
 
+# synchronizer stages, by their wrappers
+source flow/synchronizers.tcl
+set synchronizers [synchronizer_chains $block $::env(SYNCHRONIZER_LIST)]
+puts "synchronizers: [llength $synchronizers] with [llength [concat {*}[lmap entry $synchronizers {concat {*}[lindex $entry 2]}]]] stage flops"
+
 # Capture registers at the SRAM pins
 # The SRAM's clock-to-output leaves its capture registers little of the
 # period, so each line store's capture registers stand in its channel, in
@@ -232,6 +237,26 @@ foreach stripe $chains {
   lappend orders $order
 }
 
+# The later stages of a synchronizer follow its first stage in the chain,
+# so that the net between two stages carries the next stage alone.
+proc chain_position {orders inst} {
+  for {set chain 0} {$chain < [llength $orders]} {incr chain} {
+    set at [lsearch -exact [lindex $orders $chain] $inst]
+    if {$at >= 0} { return [list $chain $at] }
+  }
+  error "[$inst getName] is in no scan chain"
+}
+foreach entry $synchronizers {
+  foreach stages [lindex $entry 2] {
+    foreach stage [lrange $stages 1 end] {
+      lassign [chain_position $orders $stage] chain at
+      lset orders $chain [lreplace [lindex $orders $chain] $at $at]
+    }
+    lassign [chain_position $orders [lindex $stages 0]] chain at
+    lset orders $chain [linsert [lindex $orders $chain] [expr {$at + 1}] {*}[lrange $stages 1 end]]
+  }
+}
+
 # Chain ends
 # Each chain ends on a flop whose asynchronous reset is wired, so that
 # scan_out is known once reset is released. Only the control units have
@@ -251,6 +276,15 @@ proc wired_reset {inst} {
 }
 proc chain_end {inst} {
   expr {[wired_reset $inst] && ![string match *meta* [$inst getName]]}
+}
+
+# A later stage of a synchronizer stays behind the stage before it, so it
+# is never taken to end another chain.
+set later_stages {}
+foreach entry $synchronizers {
+  foreach stages [lindex $entry 2] {
+    foreach stage [lrange $stages 1 end] { dict set later_stages [$stage getName] 1 }
+  }
 }
 proc centre {inst} {
   set box [$inst getBBox]
@@ -275,7 +309,7 @@ foreach chain $open_chains {
   for {set other 0} {$other < 16} {incr other} {
     if {($other == 15) != ($chain == 15)} continue
     foreach inst [lindex $orders $other] {
-      if {[dict exists $ends [$inst getName]] || ![chain_end $inst]} continue
+      if {[dict exists $ends [$inst getName]] || [dict exists $later_stages [$inst getName]] || ![chain_end $inst]} continue
       lassign [centre $inst] x y
       lappend pairs [list [expr {abs($x - $last_x) + abs($y - $last_y)}] $chain $inst]
     }
@@ -339,6 +373,134 @@ global_placement -timing_driven -routability_driven -density 0.45
 
 # The capture registers are legalized with the rest from here on.
 foreach inst $held { $inst setPlacementStatus PLACED }
+
+# Synchronizers
+# The stages of each synchronizer are stacked in consecutive rows, one
+# column a bit, at the centre of the cells that its last stage drives, and
+# held there, so that no later legalization moves them. The nets between
+# stages are dont_touch, so that repair never buffers them. The long wire
+# is then on the first stage's input, which the crossing's 8.0 ns bound
+# covers. One whose last stage drives another synchronizer's first stage,
+# through a gate or not, is placed after that one, and such a gate goes
+# beside the stack.
+# The scan chain code above uses row for a list, so the pitch has a name of its own.
+set row_pitch [expr {round(3.78 * $dbu)}]
+set row_segments {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set obstacles {}
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] isBlock]} {
+    set box [$macro getBBox]
+    lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# The row orientation if a cell of this width fits at x in the row at y
+# and overlaps no obstacle, else empty.
+proc sync_fits {x y width} {
+  if {![dict exists $::row_segments $y]} { return "" }
+  foreach box $::obstacles {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $::row_pitch > $y0} { return "" }
+  }
+  foreach segment [dict get $::row_segments $y] {
+    lassign $segment x0 x1 orient
+    if {$x >= $x0 && $x + $width <= $x1 && ($x - $x0) % $::site == 0} { return $orient }
+  }
+  return ""
+}
+
+# Lower-left corner nearest to x y for columns by rows cells of this
+# width, as {x y orients}, searched in windows that grow to 600 um.
+proc sync_spot {x y width columns rows} {
+  set x [snap [expr {$x - $columns * $width / 2}] $::site [$::core xMin]]
+  set y [snap [expr {$y - $rows * $::row_pitch / 2}] $::row_pitch [$::core yMin]]
+  foreach reach {10 40 200 600} {
+    set row_steps [expr {int($reach * $::dbu / $::row_pitch)}]
+    set site_steps [expr {int($reach * $::dbu / $::site)}]
+    set candidates {}
+    for {set dy -$row_steps} {$dy <= $row_steps} {incr dy} {
+      for {set dx -$site_steps} {$dx <= $site_steps} {incr dx} {
+        lappend candidates [list [expr {abs($dx) * $::site + abs($dy) * $::row_pitch}] $dx $dy]
+      }
+    }
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      lassign $candidate cost dx dy
+      set spot_x [expr {$x + $dx * $::site}]
+      set spot_y [expr {$y + $dy * $::row_pitch}]
+      set orients {}
+      for {set stage 0} {$stage < $rows} {incr stage} {
+        set orient [sync_fits $spot_x [expr {$spot_y + $stage * $::row_pitch}] [expr {$columns * $width}]]
+        if {$orient eq ""} break
+        lappend orients $orient
+      }
+      if {[llength $orients] == $rows} { return [list $spot_x $spot_y $orients] }
+    }
+  }
+  error "no free rows for a synchronizer near [expr {$x / $::dbu}] [expr {$y / $::dbu}] um"
+}
+
+set sync_flops [concat {*}[lmap entry $synchronizers {concat {*}[lindex $entry 2]}]]
+set placed_flops {}
+set waiting $synchronizers
+while {[llength $waiting]} {
+  set later {}
+  foreach entry $waiting {
+    lassign $entry instance wrapper chains
+    set receivers {}
+    foreach chain $chains {
+      lappend receivers {*}[synchronizer_receivers [lindex $chain end] $chain]
+    }
+    if {[llength [lmap inst $receivers { expr {$inst in $sync_flops && $inst ni $placed_flops ? $inst : [continue]} }]]} {
+      lappend later $entry
+      continue
+    }
+    if {![llength $receivers]} { error "synchronizer $instance drives no cell" }
+    set sum_x 0
+    set sum_y 0
+    foreach inst $receivers {
+      set box [$inst getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set width [tcl::mathfunc::max {*}[lmap inst [concat {*}$chains] {[$inst getMaster] getWidth}]]
+    set rows [tcl::mathfunc::max {*}[lmap chain $chains {llength $chain}]]
+    lassign [sync_spot [expr {$sum_x / [llength $receivers]}] [expr {$sum_y / [llength $receivers]}] $width [llength $chains] $rows] x y orients
+    set column 0
+    foreach chain $chains {
+      set stage 0
+      foreach inst $chain {
+        $inst setOrient [lindex $orients $stage]
+        $inst setLocation [expr {$x + $column * $width}] [expr {$y + $stage * $row_pitch}]
+        $inst setPlacementStatus FIRM
+        if {$stage > 0} { [[[lindex $chain [expr {$stage - 1}]] findITerm Q] getNet] setDoNotTouch 1 }
+        lappend placed_flops $inst
+        incr stage
+      }
+      incr column
+    }
+    lappend obstacles [list $x $y [expr {$x + [llength $chains] * $width}] [expr {$y + $rows * $row_pitch}]]
+
+    # gates on the last stages' outputs go beside the stack and are legalized with the rest
+    foreach chain $chains {
+      foreach gate [synchronizer_gates [lindex $chain end]] {
+        $gate setLocation [expr {$x + [llength $chains] * $width}] $y
+      }
+    }
+    puts [format "synchronizer %s: %d x %d stages at %.1f %.1f um, beside %d receiving cells" $instance [llength $chains] $rows \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $receivers]]
+  }
+  if {[llength $later] == [llength $waiting]} { error "synchronizers that drive each other: [lmap entry $later {lindex $entry 0}]" }
+  set waiting $later
+}
 
 # repair
 estimate_parasitics -placement
