@@ -205,6 +205,12 @@ spare-map: $(CHECK_DB)
 	  $(call layout,flow/spare_map.tcl,$(FLOW_DIR)/spare_map.log) || { echo "FAIL spare-map: see $(FLOW_DIR)/spare_map.log"; exit 1; }
 	@grep '^spare map' $(FLOW_DIR)/spare_map.log
 
+# The README picture: the final DEF with cells shaded by unit, the SRAMs,
+# spare groups and pins, without wires or straps
+.PHONY: block-picture
+block-picture: $(FLOW_DIR)/final.odb
+	klayout -zz -r flow/block_picture.py -rd def=$(FLOW_DIR)/final.def -rd out=$(REPORTS_DIR)/block.png
+
 # picture of the spare groups on the final DEF
 .PHONY: spare-picture
 spare-picture: $(FLOW_DIR)/final.odb
