@@ -104,15 +104,19 @@ set_max_delay -ignore_clock_latency 8.0 -from [get_clocks hclk] -to [get_clocks 
 # Fabric to pixel: synchronized or held, so there is no hold relation.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks pix_clk]
 
-# pix_rst_n is asserted asynchronously and released through a reset
-# synchronizer in each domain that it clears, so it has no clock and only its
-# delay to the clear pins is bounded.
+# With test_mode at 1, u_pix_rst_sync and u_coef_cdc.u_pix_status pass
+# pix_rst_n through their test-mode multiplexers, so it clears every pixel
+# register and the pixel-reset status straight from the port, and the
+# synchronizers' own flops shift like any other. The tester drives it apart
+# from the clocks, so only its delay to the clear pins is bounded.
 set_max_delay -ignore_clock_latency 8.0 -from [get_ports pix_rst_n]
-# pix_rst_n: asynchronous, so there is no removal relation at the port.
+# pix_rst_n: driven apart from the clocks, so there is no removal relation at the port.
 set_false_path -hold -from [get_ports pix_rst_n]
 
-# hresetn is asserted asynchronously and released through the fabric reset
-# synchronizer, so only its delay to the clear pins is bounded.
+# With test_mode at 1, u_h_rst_sync passes hresetn through its test-mode
+# multiplexer, so it clears every fabric register straight from the port,
+# as it clears the address-phase registers in every mode. The tester drives
+# it apart from the clocks, so only its delay to the clear pins is bounded.
 set_max_delay -ignore_clock_latency 8.0 -from [get_ports hresetn]
-# hresetn: asynchronous, so there is no removal relation at the port.
+# hresetn: driven apart from the clocks, so there is no removal relation at the port.
 set_false_path -hold -from [get_ports hresetn]

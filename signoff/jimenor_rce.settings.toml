@@ -84,13 +84,13 @@ reason = "command request and acknowledge of the four-phase handshake, and one t
 scheme = "reset"
 from = ["pix_rst_n"]
 to = ["u_pix_rst_sync.meta", "u_pix_rst_sync.held", "u_coef_cdc.u_pix_status.meta", "u_coef_cdc.u_pix_status.held"]
-reason = "the pixel reset is released through its own synchronizer, and caught on hclk by the pixel-reset status, which a further sync_2ff follows"
+reason = "in func the pixel reset is released through its own synchronizer, and caught on hclk by the pixel-reset status, which a further sync_2ff follows. In shift test_mode is 1, and both reset synchronizers pass the port straight through their test-mode multiplexers to the clear pins"
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
 to = ["u_h_rst_sync.meta", "u_h_rst_sync.held"]
-reason = "the fabric reset is released through its own synchronizer"
+reason = "in func the fabric reset is released through its own synchronizer. In shift test_mode is 1, and the synchronizer passes the port straight through its test-mode multiplexer to the clear pins"
 
 [[crossing]]
 scheme = "qualified"
