@@ -282,7 +282,7 @@ measure-nets: $(CHECK_DB)
 # Metal-only ECO: a patch of spare-cell connections on the routed, filled
 # layout, without moving a cell or another net's wire, into a folder of
 # its own
-ECO_PATCH ?= eco/rehearsal.eco
+ECO_PATCH ?= eco/rehearsal_1_2.eco
 ECO_START ?= $(FLOW_DIR)
 ECO_DIR ?= build/metal_eco
 PYTHON_EXE ?= python3
