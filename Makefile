@@ -93,7 +93,7 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
 # Hand-off views, each timing view from a session with its corner alone.
-# A mode's SDC is written from a session with both corners and their SPEF.
+# A mode's SDC is written by sta from the hand-off netlist and both SPEF.
 handoff_views := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
 handoff: $(handoff_views)
 
@@ -112,8 +112,9 @@ $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef &: $(FLOW_DIR)/final.od
 
 $(HANDOFF_DIR)/$(TOP)_func.sdc: $(FUNC_SDC)
 $(HANDOFF_DIR)/$(TOP)_shift.sdc: $(SHIFT_SDC)
-$(HANDOFF_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb flow/handoff.tcl $(HANDOFF_DIR)/$(TOP)_slow.spef $(HANDOFF_DIR)/$(TOP)_fast.spef
-	$(call handoff_part,$*)
+$(HANDOFF_DIR)/$(TOP)_%.sdc: flow/handoff_sdc.tcl $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_slow.spef $(HANDOFF_DIR)/$(TOP)_fast.spef
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$* MODE_SDC=$(if $(filter func,$*),$(FUNC_SDC),$(SHIFT_SDC)) \
+	  sta -no_splash -exit flow/handoff_sdc.tcl > $(HANDOFF_DIR)/handoff_$*.log 2>&1
 
 # The views against the final layout and flat routed timing in sta. Each
 # sta session runs on one thread, HANDOFF_CHECK_JOBS of them at a time.

@@ -6,7 +6,7 @@ Jimenor-RCE integration notes
 Views
 -----
 
-``make handoff`` builds every view from the routed database into ``build/handoff/`` (``HANDOFF_DIR``), in about 20 seconds once the layout is finished. The layout tool writes each part in a session of its own: the LEF and the netlist together, the SPEF and Liberty view of each corner with that corner alone, and the SDC of each mode with both corners and their SPEF loaded.
+``make handoff`` builds every view from the routed database into ``build/handoff/`` (``HANDOFF_DIR``), in about 20 seconds once the layout is finished. The layout tool writes each part in a session of its own: the LEF and the netlist together, and the SPEF and Liberty view of each corner with that corner alone. sta writes the SDC of each mode from the hand-off netlist with both corners' SPEF, so that every port delay counts from the register that the sign-off timer finds nearest the mean clock arrival.
 
 The views of release 1.1 come from commit ``f2278f5``, as ``make signoff`` built them in the release run r16. The record run r15 built the same layout in another checkout. The views of release 1.0 come from ``3b2244d`` (release run r10) and are rebuilt as the release notes say.
 

@@ -24,7 +24,6 @@ set corner_libraries [dict create \
   fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_views/${macro_master}_fast_1p32V_m55C.lib]]
 switch -- $part {
   slow - fast { set corners [list $part] }
-  func - shift { set corners {slow fast} }
   layout { set corners {} }
   default { error "no hand-off part $part" }
 }
@@ -56,27 +55,6 @@ switch -- $part {
 
     timing_view_settings
     write_timing_model -corner $part -library_name jimenor_rce_$part $handoff/jimenor_rce_$part.lib
-  }
-  func - shift {
-    # Both corners' parasitics, so that each port delay takes the register
-    # nearest the mean clock arrival at both, as in the flow's sessions.
-    foreach corner $corners { read_spef -corner $corner $handoff/jimenor_rce_$corner.spef }
-    set ::clock_tree_built 1
-    read_sdc $::env([string toupper $part]_SDC)
-    write_sdc -digits 6 $work/jimenor_rce_$part.sdc
-
-    # The writer names the slow library in every set_driving_cell. It is
-    # dropped, so that a session of either corner finds the cell in its own.
-    set file [open $work/jimenor_rce_$part.sdc]
-    set text [read $file]
-    close $file
-    regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
-    if {[regexp -line {^set_driving_cell .*-library} $text]} {
-      error "a set_driving_cell in $work/jimenor_rce_$part.sdc still names its library"
-    }
-    set file [open $handoff/jimenor_rce_$part.sdc w]
-    puts -nonewline $file "# Jimenor-RCE $part mode, with the port delays of the routed block against their reference pins\n$text"
-    close $file
   }
   layout {
     write_abstract_lef -bloat_occupied_layers $handoff/jimenor_rce.lef
