@@ -206,3 +206,23 @@ Each run that decided something has a record beside this file. ``signoff.csv`` h
      - 0
      - 86,334
      - 1,197,014
+   * - `r17 <r17_synchronizers.rst>`_ synchronizer stages stacked beside their receiving logic, candidate for 1.2
+     - ``658eea4``
+     - GDS, own checks
+     - +0.176
+     - 0
+     - +0.124
+     - 11 tracks on 11 edges after repair
+     - 0
+     - 86,000
+     - 1,198,248
+   * - `r18 <r18_metal_eco.rst>`_ metal-only ECO rehearsal on r17, frozen, logic, timing, routing and deck checks
+     - ``37684ab``
+     - ECO, GDS, partial sign-off
+     - +0.173
+     - 0
+     - +0.124
+     - not run
+     - 0
+     - 86,000
+     - 1,198,248
