@@ -226,3 +226,13 @@ Each run that decided something has a record beside this file. ``signoff.csv`` h
      - 0
      - 86,000
      - 1,198,248
+   * - `r19 <r19_record.rst>`_ ``make signoff SIGNOFF_ARGS=--record``, SIGNOFF PASS, the hand-off SDC check failed
+     - ``37684ab``
+     - whole sign-off
+     - +0.173
+     - 0
+     - +0.124
+     - 11 tracks on 11 edges after repair
+     - 0
+     - 86,000
+     - 1,198,248
