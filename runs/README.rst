@@ -236,3 +236,13 @@ Each run that decided something has a record beside this file. ``signoff.csv`` h
      - 0
      - 86,000
      - 1,198,248
+   * - `r20 <r20_release.rst>`_ release run of 1.2
+     - ``4fd20cf``
+     - whole sign-off, release
+     - +0.173
+     - 0
+     - +0.124
+     - 11 tracks on 11 edges after repair
+     - 0
+     - 86,000
+     - 1,198,248
