@@ -6,9 +6,9 @@ Jimenor-RCE integration notes
 Views
 -----
 
-``make handoff`` builds every view from the routed database into ``build/handoff/`` (``HANDOFF_DIR``), in about 20 seconds once the layout is finished. The layout tool writes each part in a session of its own: the LEF and the netlist together, and the SPEF and Liberty view of each corner with that corner alone. sta writes the SDC of each mode from the hand-off netlist with both corners' SPEF, so that every port delay counts from the register that the sign-off timer finds nearest the mean clock arrival.
+``make handoff`` builds every view from the routed database into ``build/handoff/`` (``HANDOFF_DIR``), in about two minutes once the layout is finished. The layout tool writes each part in a session of its own: the LEF and the netlist together, and the SPEF and Liberty view of each corner with that corner alone. sta writes the SDC of each mode from the hand-off netlist with both corners' SPEF, so that every port delay counts from the register that the sign-off timer finds nearest the mean clock arrival.
 
-The views of release 1.1 come from commit ``f2278f5``, as ``make signoff`` built them in the release run r16. The record run r15 built the same layout in another checkout. The views of release 1.0 come from ``3b2244d`` (release run r10) and are rebuilt as the release notes say.
+The views of release 1.2 come from commit ``4fd20cf``, as ``make signoff`` built them in the release run r20. The record run r19 built the same layout in another checkout. The views of releases 1.1 (``f2278f5``, release run r16) and 1.0 (``3b2244d``, release run r10) are rebuilt as the release notes say.
 
 .. list-table::
    :header-rows: 1
@@ -68,17 +68,17 @@ The block uses Metal1 to TopMetal1 everywhere, and its LEF obstructs those layer
 Power
 -----
 
-The block has one supply, VDD and VSS, on vertical TopMetal1 straps 2.2 um wide that run the full core height and end in block pins, alternating VDD and VSS 37.8 um apart. The chip grid must connect to every strap from TopMetal2. The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are both tied to VDD inside the block. The static IR drop limit of 3% per rail is the block's share, measured from its TopMetal1 pins, so the chip's own drop down to those pins comes on top. In the release run r16 the workload (one 960x20 frame at 8.0 ns with a coefficient write every 64 cycles) drew 167.3 mW at the typical corner, 57.4 mW of it in the SRAMs and 29.4 mW in the clock tree, and the static drop from the TopMetal1 pins was 0.11% on each rail. The spares' leakage is about 0.28 uW, from the Liberty's cell leakage. The power is an estimate, since its activity comes from a simulation without cell delays. Within 60 um of each coefficient channel mouth the straps have no via stacks to the rails below, which does not change what the chip grid must connect.
+The block has one supply, VDD and VSS, on vertical TopMetal1 straps 2.2 um wide that run the full core height and end in block pins, alternating VDD and VSS 37.8 um apart. The chip grid must connect to every strap from TopMetal2. The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are both tied to VDD inside the block. The static IR drop limit of 3% per rail is the block's share, measured from its TopMetal1 pins, so the chip's own drop down to those pins comes on top. In the release run r20 the workload (one 960x20 frame at 8.0 ns with a coefficient write every 64 cycles) drew 167.6 mW at the typical corner, 57.6 mW of it in the SRAMs and 29.1 mW in the clock tree, and the static drop from the TopMetal1 pins was 0.13% on VDD and 0.16% on VSS. The spares' leakage is about 0.28 uW, from the Liberty's cell leakage. The power is an estimate, since its activity comes from a simulation without cell delays. Within 60 um of each coefficient channel mouth the straps have no via stacks to the rails below, which does not change what the chip grid must connect.
 
 Metal fill
 ----------
 
-The block carries no metal fill, so the kit's density rules must be met at chip level, and the timing views and SPEF include no fill coupling. No margin for that coupling was measured. The views' setup slack at the slow corner (0.33 ns in run r16) and hold slack at the fast corner (0.13 ns) are what is left for it and for the chip's own variation.
+The block carries no metal fill, so the kit's density rules must be met at chip level, and the timing views and SPEF include no fill coupling. No margin for that coupling was measured. The views' setup slack at the slow corner (0.17 ns in run r20) and hold slack at the fast corner (0.12 ns) are what is left for it and for the chip's own variation.
 
 Clocks and resets
 -----------------
 
-``pix_clk`` (8.0 ns) and ``hclk`` (10.0 ns) are asynchronous to each other. The insertion delay of ``pix_clk`` inside the block is at most 3.0 ns, because the scaler and the timing controller register our ports off the same chip tree. The port budgets (3.2 ns on the pixel input, 3.6 ns on the pixel output, 5.0 ns on AHB-Lite and ``hresetn``) count from the mean clock arrival at our port registers, which the routed block gives as follows (run r16, func):
+``pix_clk`` (8.0 ns) and ``hclk`` (10.0 ns) are asynchronous to each other. The insertion delay of ``pix_clk`` inside the block is at most 3.0 ns, because the scaler and the timing controller register our ports off the same chip tree. The port budgets (3.2 ns on the pixel input, 3.6 ns on the pixel output, 5.0 ns on AHB-Lite and ``hresetn``) count from the mean clock arrival at our port registers, which the routed block gives as follows (run r20, func):
 
 .. list-table::
    :header-rows: 1
@@ -88,17 +88,82 @@ Clocks and resets
      - Typical (1.20 V, 25 C)
      - Fast (1.32 V, -40 C)
    * - ``pix_clk``, mean arrival at port registers
-     - 2.044 ns
-     - 1.306 ns
-     - 0.882 ns
+     - 2.002 ns
+     - 1.287 ns
+     - 0.874 ns
    * - ``hclk``, mean arrival at port registers
-     - 1.104 ns
-     - 0.722 ns
-     - 0.503 ns
+     - 1.005 ns
+     - 0.656 ns
+     - 0.453 ns
 
-The latest ``pix_clk`` register sees 2.153 ns at the slow corner, with 0.466 ns of skew over every register and SRAM clock pin (run r16, ``make check_clock``). The hand-off SDC gives the port delays as numbers against the reference registers of the routed block.
+The latest ``pix_clk`` register sees 2.139 ns at the slow corner, with 0.512 ns of skew over every register and SRAM clock pin (run r20, ``make check_clock``). The hand-off SDC gives the port delays as numbers against the reference registers of the routed block.
 
 ``pix_rst_n`` and ``hresetn`` may be asserted at any time. ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite requires, and is timed as an AHB-Lite input in func, so its release meets recovery and removal at the registers it clears. ``pix_rst_n`` may be released at any time. ``pix_rst_n`` must stay low for at least 4 ``pix_clk`` cycles with ``pix_clk`` running, and ``hresetn`` for at least 8 ``hclk`` cycles with both clocks running. After reset, software programs ``WIDTH`` and ``HEIGHT``, writes the coefficient words (each with ``COEF_WDATA0`` to ``COEF_WDATA11``, ``COEF_ADDR`` and ``COEF_CMD``), and then sets ``CTRL.ENABLE``. The coefficient memories keep their contents across a pixel reset but not across power-down.
+
+Synchronizers
+-------------
+
+Every signal between the clocks and every reset release passes one of eight synchronizers, each an instance of ``sync_2ff`` or ``reset_sync`` (the plan's section on synchronizers). In release 1.2 the two stages of each bit stand in consecutive rows, one above the other, beside the logic that the last stage drives, with nothing else on the net between them (run r17):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Bits
+     - Crossing
+     - Stack, lower-left corner (um)
+     - Stage distance (um)
+     - Stage-to-stage setup, slow (ns)
+   * - ``u_coef_cdc.u_request_sync``
+     - 1
+     - ``hclk`` to ``pix_clk``
+     - 1959.8, 328.9
+     - 4.0
+     - 7.043
+   * - ``u_coef_cdc.u_ack_sync``
+     - 1
+     - ``pix_clk`` to ``hclk``
+     - 1997.8, 858.1
+     - 3.8
+     - 9.057
+   * - ``u_ahb_regs.u_toggle_sync``
+     - 3
+     - ``pix_clk`` to ``hclk``
+     - 2000.6, 672.8
+     - 3.8
+     - 9.042 to 9.060
+   * - ``u_coef_cdc.u_pix_status``
+     - 1
+     - ``pix_rst_n`` to ``hclk``
+     - 2014.6, 786.2
+     - 3.8
+     - 9.050
+   * - ``u_coef_cdc.u_pix_status_sync``
+     - 1
+     - within ``hclk``, after ``u_pix_status``
+     - 2014.6, 793.8
+     - 3.8
+     - 9.051
+   * - ``u_pix_rst_sync``
+     - 1
+     - ``pix_rst_n`` to ``pix_clk``
+     - 1317.6, 30.2
+     - 3.8
+     - 7.065
+   * - ``u_pix_mem_rst``
+     - 1
+     - within ``pix_clk``, after ``u_pix_rst_sync``
+     - 1049.8, 929.9
+     - 3.8
+     - 7.053
+   * - ``u_h_rst_sync``
+     - 1
+     - ``hresetn`` to ``hclk``
+     - 1486.1, 22.7
+     - 3.8
+     - 9.063
+
+The stages are held in place and the nets between them are dont_touch, so a later ECO on the block must not move or buffer them. ``make check-synchronizers`` measures them in any database. The first stage's input carries the long wire, bounded by the 8.0 ns maximum delay of each crossing.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -121,7 +186,7 @@ A change is written as a patch under ``eco/`` and applied by ``make metal-eco EC
    * - ``disconnect INST PIN``
      - leaves the pin open
 
-Names are written as the DEF writes them, with brackets escaped (``u_pix_in.wr_data\[28\]``), and ``#`` starts a comment. The stage removes the wires of every net that an edit touched, the spares' tie nets included, and routes them again. The wires of the nets within 30 um (``ECO_HOLD_MARGIN``) of their pins are held as they are during that route. The stage stops without writing anything when a cell moved, another net's wire changed, or the router, the design rules, the antenna check, the wiring check or the placement check found a fault. ``make metal-eco-masks`` then lists the GDS layers that differ from the start. ``signoff run signoff/jimenor_rce_eco.toml --only logic,timing,routing,decks --out build/signoff_eco`` judges the result against the limits of the block, with the logic, base layers, ports, pins, pin order, outline and clock tree of the start frozen. ``eco/rehearsal.eco`` is a change that keeps function, rehearsed in run r14 on the layout of release 1.1: it rerouted 7 nets and changed Metal2 to Metal4 and Via1 to Via3 only. A change of function is written the same way, and its RTL and tests as a patch that the project applies to a copy, and the ``logic`` item of the frozen check is then left out.
+Names are written as the DEF writes them, with brackets escaped (``u_pix_in.wr_data\[28\]``), and ``#`` starts a comment. The stage removes the wires of every net that an edit touched, the spares' tie nets included, and routes them again. The wires of the nets within 30 um (``ECO_HOLD_MARGIN``) of their pins are held as they are during that route. The stage stops without writing anything when a cell moved, another net's wire changed, or the router, the design rules, the antenna check, the wiring check or the placement check found a fault. ``make metal-eco-masks`` then lists the GDS layers that differ from the start. ``signoff run signoff/jimenor_rce_eco.toml --only logic,timing,routing,decks --out build/signoff_eco`` judges the result against the limits of the block, with the logic, base layers, ports, pins, pin order, outline and clock tree of the start frozen. A patch names cells of one layout, so it belongs to one release. ``eco/rehearsal_1_2.eco`` is a change that keeps function, rehearsed in run r18 on the layout of release 1.2: it rerouted 7 nets and changed Metal2 to Metal4 and Via1 to Via3 only, and the frozen checks passed. ``eco/rehearsal_1_1.eco`` is the same kind of change on the layout of 1.1 (run r14). A change of function is written the same way, and its RTL and tests as a patch that the project applies to a copy, and the ``logic`` item of the frozen check is then left out.
 
 Test
 ----
@@ -136,7 +201,7 @@ In scan shift ``scan_en`` and ``test_mode`` are 1, both resets act straight from
      - Length (flops)
    * - 0 to 14
      - ``pix_clk``
-     - 391 to 396 each
+     - 392 to 396 each
    * - 15
      - ``hclk``
      - 858

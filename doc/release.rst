@@ -1,12 +1,92 @@
 Jimenor-RCE releases
 ====================
 
-Each release is one commit of this repository, from which ``make signoff`` rebuilds the layout and every view. Release 1.1 is current.
+Each release is one commit of this repository, from which ``make signoff`` rebuilds the layout and every view. Release 1.2 is current.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``4fd20cf``. It is release 1.1 with every synchronizer's stages placed together beside its receiving logic, which needed a new layout. The RTL, testbench, reference model, locked limits, outline, spare grid and the global router's capacity settings are those of 1.1, so the block's function, ports, pins and timing budgets are the same.
+
+What changed
+~~~~~~~~~~~~
+
+* The two stages of each of the eight synchronizers stand in consecutive rows, 3.8 to 4.0 um apart, beside the logic that the last stage drives, with no cell and no other load on the net between them (the plan's section on synchronizers). In 1.1 two of them stood 1,221.7 and 512.9 um apart, and eight of the ten first stages drove another load besides their second stage. Synthesis lists the wrapper instances, placement stacks and holds the stages, the nets between them are dont_touch and the scan chains take them in order. ``make check-synchronizers`` measures them in ``make signoff`` and CI, and its selftest fails on a copy with one stage moved (run r17).
+* The hand-off SDC of each mode is written by sta, the sign-off timer. The layout tool's timer chose a ``pix_clk`` reference register 1.5 ps away from sta's, and ``make check-handoff`` failed on it in the record run r19.
+* The shift constraints and the reset crossings' reasons say that with ``test_mode`` at 1 both resets pass the synchronizers' test-mode multiplexers straight to the clear pins.
+* The README picture is drawn by ``make block-picture`` with cells shaded by unit.
+* ECO patches name the release whose layout they were written for, and ``eco/rehearsal_1_2.eco`` was rehearsed on the new layout with the frozen checks passing (run r18).
+* The layout is new (run r17). Global routing after repair ends with 11 edges one track over, against 8 in 1.1.
+
+Sign-off
+~~~~~~~~
+
+The release is signed off by the sign-off command: the release run r20, ``make signoff SIGNOFF_ARGS=--release`` at ``4fd20cf`` in a fresh clone with an empty HOME, ended in SIGNOFF PASS, and every own script of ``make signoff`` passed, ``make check-synchronizers``, ``make check-spares`` and ``make check-handoff`` among them. Its figures equal those of the record run r19 on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup, slow corner, func / shift
+     - +0.173 / +2.207 ns
+   * - hold, fast corner
+     - +0.124 ns
+   * - synchronizer stages (``make check-synchronizers``)
+     - 10 pairs 3.8 to 4.0 um apart, one row, no cell or other load between, stage-to-stage setup at least +7.043 ns
+   * - die area, cells placed
+     - 4,802,829 um2, 86,000
+   * - power on the workload, typical corner (estimate)
+     - 167.6 mW
+   * - static IR drop, VDD / VSS
+     - 0.13% / 0.16%
+   * - DRC, LVS
+     - 0 over the main rules in r20 and over all 862 rules in r19, 0
+   * - sustained throughput
+     - ``sweep_cycles`` 960 on RTL and both netlists
+
+Beside that verdict the flow's own bar of zero global-route overflow before detailed routing is missed (first limitation below), as in 1.1 and 1.0. The sign-off command does not judge it, and it stays open in ``signoff/pending`` with its figure. Because that target of the project is missed after three tries, the release goes out from the best routed layout with the item open.
+
+What remains open
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limitation
+     - Figure
+     - Run
+   * - Global routing after repair ends over its derated capacity at the channel corners that overflowed in 1.0 and 1.1 and in the register block east of the lowest coefficient mouth, one track on each edge, where the project's own bar asks for none. Every edge has free real tracks, and detailed routing ends with no violation. The item stays open in ``signoff/pending``. Any change before the clock tree reshuffles which edges of these corners go over, and the new scan order moved the whole placement. No fourth try at the cause was made.
+     - 11 tracks on 11 edges (1.1: 8 on 8, 1.0: 6 on 6); the tries of r11 and r12 16, 19 and 93 edges
+     - r17, r13, r09
+   * - A spare flop is held in reset with D, clock and reset on its tie, so using one moves three pins, and its clock joins a tree branch that was not balanced for it.
+     - 184 flops in 92 groups
+     - r14
+   * - Three mutants survive, as in 1.0 and 1.1.
+     - 29 of 30 and 18 of 20 caught (limits 85% and 70%)
+     - r19
+   * - The block carries no metal fill, so the kit's density rules were not run on it, and no margin for fill coupling was measured.
+     - +0.173 ns of setup and +0.124 ns of hold are left for it and for the chip's variation
+     - r19
+   * - Utilization at the start of placement lies above the 62% of the frozen outline, as in 1.0.
+     - 63.2% at the start, 64.1% after placement
+     - r19
+   * - Power comes from a workload simulation without cell delays at the typical corner. It is an estimate.
+     - 167.6 mW, of which 57.6 mW in the SRAMs and 29.1 mW in the clock tree
+     - r19
+   * - A release run checks the kit's main DRC rules only. The record run r19 ran all 862 on the same layout.
+     - 0 markers
+     - r19
+
+Rebuilding releases 1.1 and 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both stay buildable from their commits: ``git checkout f2278f5`` (1.1) or ``git checkout 3b2244d`` (1.0) in a fresh clone, then ``make signoff`` (or ``make finish handoff`` for the layout and views alone). At the layout tool's pinned thread count they rebuild the layouts of r13 and r09 byte for byte. Release 1.2 differs from 1.1 by the synchronizer placement and the layout, the hand-off SDC writer, and comments of the shift constraints.
 
 Release 1.1
 -----------
 
-Release 1.1 is commit ``f2278f5``. It is release 1.0 with spare cells in the layout and a scripted way to use them with metal alone. The RTL, constraints, locked limits, testbench, reference model, outline and the global router's capacity settings are those of 1.0, so the block's function, ports, pins, timing budgets and views are the same, and only the layout differs.
+Release 1.1 is commit ``f2278f5`` and is replaced by 1.2. It is release 1.0 with spare cells in the layout and a scripted way to use them with metal alone. The RTL, constraints, locked limits, testbench, reference model, outline and the global router's capacity settings are those of 1.0, so the block's function, ports, pins, timing budgets and views are the same, and only the layout differs.
 
 What changed
 ~~~~~~~~~~~~
