@@ -107,7 +107,7 @@ Pixel input
 
 A beat is transferred on a rising edge of ``pix_clk`` where ``in_valid`` and ``in_ready`` are both 1. The block never drops or repeats a transferred beat except where this section says that it is dropped. The source may raise and lower ``in_valid`` freely.
 
-The block counts pixels and lines itself, against the width W and height H that it takes with each frame. A beat with ``in_sof`` = 1 starts a frame and takes the ``CTRL.ENABLE``, ``WIDTH`` and ``HEIGHT`` values that the pixel domain holds in the cycle in which the beat is transferred. If ENABLE is 0 in that set, the beat waits and takes the values that come with ENABLE = 1. The next W x H - 1 beats are the rest of the frame in raster order. The frame is complete after its last pixel, and the block waits for the next ``in_sof``.
+The block counts pixels and lines itself, against the width W and height H that it takes with each frame. A beat with ``in_sof`` = 1 starts a frame and takes the ``CTRL.ENABLE``, ``CTRL.FIXED_CLASS``, ``WIDTH`` and ``HEIGHT`` values that the pixel domain holds in the cycle in which the beat is transferred. If ENABLE is 0 in that set, the beat waits and takes the values that come with ENABLE = 1. The next W x H - 1 beats are the rest of the frame in raster order. The frame is complete after its last pixel, and the block waits for the next ``in_sof``.
 
 ``in_ready`` is 1 whenever the block can take a beat. It is 0:
 
@@ -129,6 +129,8 @@ Pixel output
 A beat is transferred on a rising edge of ``pix_clk`` where ``out_valid`` and ``out_ready`` are both 1. While ``out_valid`` is 1 and ``out_ready`` is 0, ``out_valid``, ``out_data`` and the markers hold their values.
 
 Each input frame of W x H pixels gives one output frame of 2H lines with W beats each, so 2W pixels per line. Output line 2y + v (v = 0 or 1) is computed from input line y with vertical phase v. Beat x of a line carries output pixels 2x (even, bits 29:0) and 2x + 1 (odd, bits 59:30), computed from input column x with horizontal phase 0 and 1. ``out_sof`` is 1 on beat 0 of line 0, ``out_eol`` on beat W - 1 of each line and ``out_eof`` on beat W - 1 of line 2H - 1. The values are given by the plan (Jimenor-RCE plan, Arithmetic).
+
+Each output pixel normally uses the coefficient word of its patch's class for its vertical phase. If the input frame took ``CTRL.FIXED_CLASS`` = 1, every pixel of its output frame uses the word at address {v, 0}, the word of class 0 (the class of a flat patch) for vertical phase v, whatever its patch. The mode holds for the whole output frame, and with ``CTRL.FIXED_CLASS`` = 0 the output is that of release 1.2. Coefficient commands work the same in both modes.
 
 Frames leave in the order in which they started, and a frame is never cut short except by a pixel reset. With ``out_ready`` held at 1 and no coefficient command, the W beats of one output line leave in W consecutive cycles.
 
@@ -162,7 +164,7 @@ Registers
      - ``CTRL``
      - RW
      - 0
-     - [0] ENABLE: the block takes new frames
+     - [0] ENABLE: the block takes new frames; [1] FIXED_CLASS: every pixel of a frame uses class 0 (release 1.3)
    * - 0x004
      - ``WIDTH``
      - RW
@@ -196,8 +198,8 @@ Registers
    * - 0x01C
      - ``ID``
      - RO
-     - 0x52430100
-     - block identification
+     - 0x52430103
+     - [31:16] block code 0x5243, [15:8] major release 1, [7:0] minor release 3
    * - 0x040 + 4n
      - ``COEF_WDATAn`` (n = 0 to 11)
      - RW
@@ -209,7 +211,7 @@ Registers
      - none
      - bits 32n + 31 to 32n of the word returned by the last read command that completed
 
-Unused bits read 0 and ignore writes. Word bits 383 to 374 (``COEF_WDATA11`` and ``COEF_RDATA11`` bits 31 to 22) always read 0. Registers without a reset keep their value through both resets, and read an undefined value until written.
+Unused bits read 0 and ignore writes. Releases 1.0 to 1.2 read ``ID`` as 0x52430100 (minor release 0) and have no FIXED_CLASS, so ``CTRL[1]`` reads 0 there. Software can use FIXED_CLASS when ``ID[7:0]`` is 3 or more. Word bits 383 to 374 (``COEF_WDATA11`` and ``COEF_RDATA11`` bits 31 to 22) always read 0. Registers without a reset keep their value through both resets, and read an undefined value until written.
 
 ``irq`` is 1 while any bit of STATUS[3:0] and the same bit of IRQ_EN are both 1. It follows a change of either register one ``hclk`` cycle later.
 
@@ -218,7 +220,7 @@ STATUS.BUSY is 1 from the cycle after a command or a configuration transfer star
 Frame configuration
 ~~~~~~~~~~~~~~~~~~~
 
-``CTRL``, ``WIDTH`` and ``HEIGHT`` are written in the fabric domain and sent to the pixel domain together, as one word, by a request and acknowledge handshake. A transfer starts after every write to one of them, after ``hresetn`` ends, and after STATUS.PIX_RESET falls. A write to one of them while STATUS.BUSY is 1 waits (``ahb_hreadyout`` = 0) until BUSY falls. Reads of them never wait.
+``CTRL`` (ENABLE and FIXED_CLASS), ``WIDTH`` and ``HEIGHT`` are written in the fabric domain and sent to the pixel domain together, as one word, by a request and acknowledge handshake. A transfer starts after every write to one of them, after ``hresetn`` ends, and after STATUS.PIX_RESET falls. A write to one of them while STATUS.BUSY is 1 waits (``ahb_hreadyout`` = 0) until BUSY falls. Reads of them never wait.
 
 An ``in_sof`` beat taken at least 200 ns after the data phase of such a write ends uses the new values, and one taken before it ends uses the old ones. One taken in between uses either the old set or the new set, never a mix. While STATUS.PIX_RESET is 1 the writes complete at once and the transfer waits for the pixel reset to end.
 
@@ -244,7 +246,7 @@ A command while another is in flight
    The second access waits until the first command has completed. Commands complete in the order in which they were issued.
 
 Configuration writes during frames
-   A frame uses the W and H that it took at its ``in_sof`` until its last output beat. A change never affects a frame that has already started, on the input or the output side.
+   A frame uses the W, H and FIXED_CLASS that it took at its ``in_sof`` until its last output beat. A change never affects a frame that has already started, on the input or the output side. A write of FIXED_CLASS therefore takes effect from the first frame whose ``in_sof`` beat is taken at least 200 ns after the write's data phase ends, and no output frame mixes the two modes.
 
 Pixel reset against a command
    The fabric side decides on ``hclk``. A command is complete if its synchronized acknowledge arrives before STATUS.PIX_RESET rises, or in the same cycle, and is dropped otherwise. The pixel reset clears the acknowledge while it crosses, so a command acknowledged up to about three ``hclk`` cycles before ``pix_rst_n`` falls can end either way, and software sees which from CMD_DROP and, for a read, from ``COEF_RDATAn``.
@@ -269,7 +271,7 @@ Resets
      - What it keeps
    * - ``pix_rst_n``
      - 4 ``pix_clk`` cycles, ``pix_clk`` running
-     - every frame in flight, line stores, pipeline, output buffer, the pixel copy of the configuration (ENABLE 0, 960, 540)
+     - every frame in flight, line stores, pipeline, output buffer, the pixel copy of the configuration (ENABLE 0, FIXED_CLASS 0, 960, 540)
      - coefficient memories, the coefficient port's read register, all fabric registers
    * - ``hresetn``
      - 8 ``hclk`` cycles, both clocks running
@@ -278,6 +280,6 @@ Resets
 
 Both resets are asserted asynchronously. While ``pix_rst_n`` is 0, ``in_ready`` and ``out_valid`` are 0, and they stay 0 until two ``pix_clk`` edges after it rises. Then the block waits for an ``in_sof`` and for the configuration transfer that follows the pixel reset. A pixel reset in the middle of an output frame cuts that frame short.
 
-``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite requires. A transfer may start in the first cycle after the release: its address phase is taken, and its data phase is extended with one wait state (two for the writes that are checked) until the slave's internal reset has ended. A fabric reset alone sets ENABLE to 0 through the transfer that follows it, so the pixel side finishes the frame in flight and takes no new frame until software sets ENABLE again.
+``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite requires. A transfer may start in the first cycle after the release: its address phase is taken, and its data phase is extended with one wait state (two for the writes that are checked) until the slave's internal reset has ended. A fabric reset alone sets ENABLE and FIXED_CLASS to 0 through the transfer that follows it, so the pixel side finishes the frame in flight and takes no new frame until software sets ENABLE again.
 
 In test mode (``test_mode`` = 1) both resets bypass their synchronizers and act straight from the ports.

@@ -442,6 +442,197 @@ This gives 92 groups, 1,472 cells and 22,034 um2, which is 1.84% of the standard
 
 The groups go in at the end of placement, after the repair, and each cell takes the free sites nearest its group's point, within 60 um across and eight rows (16 rows and 120 um where the logic is dense). No placed cell moves for them. They are then held in place, because the legalizer would move a cell out of the soft blockage of a line-store channel. Gates and ties are dont_touch, so no repair resizes or removes them. The flops are not, because the tree builder stops on a dont_touch flop. ``make check-spares`` counts every group and cell in a saved database and fails when one is missing, resized, unheld or off its point, or when a register stands more than 200 um from the nearest group.
 
+Changes in metal
+----------------
+
+From release 1.2 on the base layers are taken as made, so a change of function is wired in metal and vias on the spare cells. The RTL in rtl/ stays that of the 1.2 masks. A change is an RTL patch (``eco/fixed_class_rtl.patch`` for release 1.3), which ``make rtl-1.3`` applies to a copy under build/, and a patch of spare connections on the 1.2 layout (``eco/fixed_class.eco``), which ``make metal-eco-1.3`` applies to the 1.2 final database after rebuilding it. The equivalence check then proves the patched layout equal to the patched RTL.
+
+FIXED_CLASS
+~~~~~~~~~~~
+
+Release 1.3 adds ``CTRL[1]`` FIXED_CLASS. With it, every center of a frame reads the coefficient word of class 0 of its phase, so the class gate sits on the pipeline's coefficient address. The bit travels with the frame's configuration the way WIDTH and HEIGHT do, through seven new registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Reset
+     - Loads with
+     - Copies the enable of
+   * - ``u_ahb_regs.reg_fixed``
+     - ``hclk``
+     - ``rst_n`` (fabric), 0
+     - ``ahb_hwdata[1]`` on a CTRL write
+     - ``reg_enable``
+   * - ``u_coef_cdc.cfg_fixed``
+     - ``pix_clk``
+     - ``p_rst_n``, 0
+     - ``reg_fixed`` when the configuration is taken
+     - ``cfg_enable``
+   * - ``u_pix_in.held_fixed``
+     - ``pix_clk``
+     - none
+     - ``cfg_fixed`` while an ``in_sof`` can be taken
+     - ``held_enable``
+   * - ``u_pix_in.frame_fixed``
+     - ``pix_clk``
+     - ``rst_n``, 0
+     - ``held_fixed`` when the frame opens
+     - ``frame_width``
+   * - ``u_line_ctrl.queued_fixed``
+     - ``pix_clk``
+     - ``rst_n``, 0
+     - ``frame_fixed`` at ``frame_start``
+     - ``queued_width``
+   * - ``u_line_ctrl.active_fixed``
+     - ``frame_clk`` (gated)
+     - ``rst_n``, 0
+     - ``queued_fixed`` at the promote
+     - ``active_height``
+   * - ``u_line_ctrl.fixed_e5``
+     - ``middle_clk`` (gated)
+     - none
+     - ``active_fixed`` with the sof mark at E4
+     - none, new
+
+The fabric bit crosses inside the configuration word: ``cfg_fixed`` takes it on the same ``take_config`` edge as ``cfg_enable``, while the request holds the word still, so no synchronizer is added and the 8.0 ns crossing delay bounds the path. ``fixed_e5`` is loaded with the frame's first feed as it enters E5 and holds until the next frame's first feed, which comes after the next promote, so all centers of one output frame see one value. It runs on the middle gate of ``line_ctrl``, whose enable (the advance) is that of the back gate, to use a clock leaf with room. The RTL lines that change are the register and port lines above, the CTRL read-back (``{reg_fixed, reg_enable}``), ``ID_VALUE`` (0x52430103), and in ``coef_bank`` the pipeline address ``pipe_addr``, which is ``coef_addr_e5`` with bits 7:0 held at 0 while ``fixed_e5`` is 1 and feeds both the memory address mux and the shadow register. Coefficient commands keep their own address.
+
+The patch taps these nets of the 1.2 netlist. Slack is the worst through the net, on the sign-off parasitics of the 1.2 layout (run r20's extraction, made again on the same layout in run r21). Distance is from the group's centre to the nearest pin of the net, Manhattan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Net of 1.2
+     - Setup slow / fast (ns)
+     - Hold slow / fast (ns)
+     - Group, distance
+   * - CTRL write enable
+     - ``net20393``
+     - 5.995 / 8.261
+     - 1.090 / 0.392
+     - r5_c9, 38 um
+   * - ``ahb_hwdata[1]``
+     - ``net8939``
+     - 2.103 / 3.772
+     - 1.260 / 0.458
+     - r5_c9, 72 um
+   * - CTRL and ID read picks
+     - ``u_ahb_regs.control_pick[0]``, ``[7]``
+     - 2.526 / 3.885, 1.787 / 3.679
+     - 0.782 / 0.265, 1.022 / 0.356
+     - r5_c9, 76 and 27 um
+   * - ``ahb_hrdata[0]``, ``[1]`` ahead of the output buffers
+     - ``net24908``, ``net25108``
+     - 1.466 / 3.544, 1.310 / 3.495
+     - 1.344 / 0.486, 1.195 / 0.446
+     - r0_c9, 17 and 13 um
+   * - ``take_config``
+     - ``net13924``
+     - 3.426 / 6.252
+     - 2.522 / 0.852
+     - r5_c5, 11 um
+   * - held-set enable
+     - ``_017026_``
+     - 4.028 / 6.367
+     - 1.339 / 0.477
+     - r4_c5, 82 um
+   * - frame open
+     - ``_007596_``
+     - 2.775 / 5.949
+     - 0.977 / 0.343
+     - r4_c5, 105 um
+   * - ``frame_start``
+     - ``u_pix_in.frame_start``
+     - 2.302 / 5.740
+     - 0.802 / 0.290
+     - r5_c5, 101 um
+   * - promote
+     - ``net14442``
+     - 4.605 / 6.557
+     - 1.712 / 0.611
+     - r6_c5, 79 um
+   * - sof mark at E4
+     - ``u_line_ctrl.marks_e4[1]``
+     - 6.743 / 7.367
+     - 0.541 / 0.176
+     - r6_c5, 92 um
+   * - class gate, address bits 0 to 3
+     - ``u_classifier.coef_addr_e5[0]`` to ``[3]``
+     - 4.185, 2.771, 2.448, 3.121 at slow
+     - 0.347, 0.301, 0.233, 0.604 at fast
+     - r1_c1, 28 to 33 um
+   * - class gate, address bits 4 to 7
+     - ``u_classifier.coef_addr_e5[4]`` to ``[7]``
+     - 3.183, 2.709, 3.914, 3.823 at slow
+     - 0.271, 0.424, 0.232, 0.196 at fast
+     - r1_c2, 174 to 235 um
+
+Each spare flop joins a clock-tree leaf with room under the fanout limit of 8 and the reset net of the register whose enable it copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Spare flop
+     - Clock leaf (sinks before)
+     - Reset net
+   * - ``reg_fixed``
+     - ``spare_r5_c9_dfrbp_0``
+     - ``clknet_leaf_27_hclk`` (7)
+     - ``net11030``, that of ``reg_enable``
+   * - ``cfg_fixed``
+     - ``spare_r5_c5_dfrbp_1``
+     - ``clknet_leaf_84_pix_clk`` (7)
+     - ``net17592``, that of ``cfg_enable``
+   * - ``held_fixed``
+     - ``spare_r4_c5_dfrbp_1``
+     - ``clknet_leaf_45_pix_clk`` (7)
+     - the group's tie high
+   * - ``frame_fixed``
+     - ``spare_r4_c5_dfrbp_0``
+     - ``clknet_leaf_48_pix_clk`` (7)
+     - ``net17593``, that of ``frame_width``
+   * - ``queued_fixed``
+     - ``spare_r5_c5_dfrbp_0``
+     - ``clknet_leaf_85_pix_clk`` (7)
+     - ``net17594``, of the pixel reset tree
+   * - ``active_fixed``
+     - ``spare_r6_c5_dfrbp_0``
+     - ``clknet_leaf_3__000895_``, frame gate (4)
+     - ``net17637``, of the pixel reset tree
+   * - ``fixed_e5``
+     - ``spare_r6_c5_dfrbp_1``
+     - ``clknet_leaf_6__000891_``, middle gate (5)
+     - the group's tie high
+
+A load-enabled register takes a ``mux2``, or a ``nand2`` and an ``o21ai`` on its own ``Q_N``, or a ``nor2``, an ``a21oi`` and two inverters where a group has neither left or a pin of them has no access for the router. The class gate of each address bit is a ``mux2`` with its other input tied low, or an inverter ahead of a ``nor2``, an ``a21oi`` or an ``o21ai``, and the gate takes the bit's functional loads while its scan load stays on the register. Bit 2 runs 650 um to its next buffer and gets the group's ``buf_8``, and ``fixed_e5`` reaches the eight gates through the ``buf_8`` of r6_c5 over 1.7 mm. The read-back adds ``reg_fixed & pick[0]`` and ``pick[7]`` (the ID word) to bit 1 and ``pick[7]`` to bit 0 ahead of the output buffers. The new paths and their budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Setup slack at slow (ns)
+   * - ``ahb_hwdata[1]`` to ``reg_fixed``
+     - ``hclk`` period, port budget
+     - 3.050
+   * - ``reg_fixed`` to ``cfg_fixed``
+     - 8.0 ns crossing delay
+     - 6.925
+   * - ``cfg_fixed`` through ``fixed_e5``
+     - ``pix_clk`` period
+     - 3.412
+   * - ``fixed_e5`` to the coefficient macros' ``A_ADDR``
+     - ``pix_clk`` period
+     - 1.116
+   * - read picks and ``reg_fixed`` to ``ahb_hrdata[1:0]``
+     - ``hclk`` period, output budget
+     - 1.072
+
+The slack column is the worst path through the patch's nets on the sign-off parasitics of the 1.3 layout (run r21, ``make eco-slack``). The new paths' worst hold slack is 0.132 ns at the fast corner, on the promote into ``active_fixed``. Three hold loops got a delay from spares, because without it they read 0.105 to 0.117 ns, below the 0.124 ns of release 1.2: an inverter pair between ``active_fixed`` and ``fixed_e5``, whose leaves hang on different gates, an inverter pair in the loop of ``queued_fixed``, and an ``xor2`` with one input tied low in the loops of ``held_fixed`` and ``fixed_e5``.
+
 Clock tree and scan
 -------------------
 
