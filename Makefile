@@ -267,6 +267,11 @@ census:
 	grep '^census' $(FLOW_DIR)/census.log; \
 	[ $$status -eq 0 ] || echo "FAIL census: see $(FLOW_DIR)/census.log"; exit $$status
 
+# Placed instances of the final DEF by what put them there
+.PHONY: cell-classes
+cell-classes: $(FLOW_DIR)/final.odb
+	python3 flow/cell_classes.py $(FLOW_DIR)/final.def
+
 # The stall net and the coefficient broadcast on the parasitics of a sign-off
 # run, each corner in a session of its own
 MEASURE_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
@@ -282,7 +287,8 @@ measure-nets: $(CHECK_DB)
 
 # Metal-only ECO: a patch of spare-cell connections on the routed, filled
 # layout, without moving a cell or another net's wire, into a folder of
-# its own
+# its own. The KLayout technology is copied with its old date, so it is
+# touched, or make would run the patch again every time.
 ECO_PATCH ?= eco/rehearsal_1_2.eco
 ECO_START ?= $(FLOW_DIR)
 ECO_DIR ?= build/metal_eco
@@ -292,7 +298,8 @@ metal-eco: $(ECO_DIR)/final.gds
 
 $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.lyt &: $(ECO_START)/final.odb $(ECO_PATCH) flow/metal_eco.tcl flow/setup.tcl flow/report.tcl $(LAYOUT_HOOKS)
 	mkdir -p $(ECO_DIR) && env RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports ECO_START=$(ECO_START) ECO_PATCH=$(ECO_PATCH) ECO_DIR=$(ECO_DIR) \
-	  /usr/bin/time -f "metal_eco: %e s, %M KB" -o $(ECO_DIR)/metal_eco_runtime.txt $(call layout,flow/metal_eco.tcl,$(ECO_DIR)/metal_eco.log)
+	  /usr/bin/time -f "metal_eco: %e s, %M KB" -o $(ECO_DIR)/metal_eco_runtime.txt $(call layout,flow/metal_eco.tcl,$(ECO_DIR)/metal_eco.log) && \
+	  touch $(ECO_DIR)/final.lyt
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(ECO_DIR)/final.lyt
 	/usr/bin/time -f "gds: %e s, %M KB" -o $(ECO_DIR)/gds_runtime.txt env GDS_ALLOW_EMPTY='$(SRAM_PLACEHOLDERS)' klayout -zz -rd design_name=$(TOP) \
@@ -303,6 +310,86 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(ECO_DIR)/final.lyt
 metal-eco-masks: $(ECO_DIR)/final.gds
 	$(PYTHON_EXE) flow/mask_diff.py $(ECO_START)/final.gds $< --layer-names $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp > $(ECO_DIR)/mask_diff.txt; \
 	status=$$?; cat $(ECO_DIR)/mask_diff.txt; exit $$status
+
+# Release 1.3: FIXED_CLASS made in metal on the layout of release 1.2. The
+# RTL of 1.3 is rtl/ with the RTL patch, in a copy under build/, and the
+# metal patch goes on the 1.2 final database as make metal-eco does.
+RTL_1_3_PATCH := eco/fixed_class_rtl.patch
+RTL_1_3_DIR := build/rtl_1_3
+RTL_1_2_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+RTL_1_3_FILES := $(patsubst rtl/%,$(RTL_1_3_DIR)/rtl/%,$(RTL_1_2_FILES))
+SYNTH_1_3_DIR := build/synth_1_3
+ECO_1_3_PATCH := eco/fixed_class.eco
+ECO_1_3_DIR := build/eco_1_3
+HANDOFF_1_3_DIR := build/handoff_1_3
+EQUIV_1_3_DIR := build/equiv_1_3
+SIGNOFF_1_3_CONFIG := signoff/$(TOP)_1_3.toml
+
+# The own checks of a layout, run on the 1.3 layout as if it were a flow
+# folder that make must not rebuild
+on_1_3 = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_1_3_DIR) SYNTH_DIR=$(SYNTH_1_3_DIR) RTL_FILES="$(RTL_1_3_FILES)" \
+  HANDOFF_DIR=$(HANDOFF_1_3_DIR) CHECK_DB=$(ECO_1_3_DIR)/final.odb \
+  -o $(ECO_1_3_DIR)/final.odb -o $(ECO_1_3_DIR)/final.def -o $(ECO_1_3_DIR)/final.gds
+
+.PHONY: rtl-1.3 synth-1.3 metal-eco-1.3 equiv-1.3 checks-1.3 eco-slack-1.3 measure-nets-1.3 signoff-1.3
+
+rtl-1.3: $(RTL_1_3_FILES)
+
+$(RTL_1_3_FILES) &: $(RTL_1_2_FILES) $(RTL_1_3_PATCH)
+	rm -rf $(RTL_1_3_DIR) && mkdir -p $(RTL_1_3_DIR) && cp -r rtl $(RTL_1_3_DIR)/ && \
+	patch -s -p1 -d $(RTL_1_3_DIR) < $(RTL_1_3_PATCH)
+
+synth-1.3: $(RTL_1_3_FILES)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(SYNTH_1_3_DIR) RTL_FILES="$(RTL_1_3_FILES)"
+
+metal-eco-1.3:
+	$(MAKE) --no-print-directory metal-eco metal-eco-masks ECO_PATCH=$(ECO_1_3_PATCH) ECO_DIR=$(ECO_1_3_DIR)
+
+equiv-1.3: synth-1.3 metal-eco-1.3
+	$(MAKE) --no-print-directory equiv SYNTH_DIR=$(SYNTH_1_3_DIR) RTL_FILES="$(RTL_1_3_FILES)" \
+	  EQUIV_NETLIST=$(ECO_1_3_DIR)/final.odb EQUIV_DIR=$(EQUIV_1_3_DIR)
+
+# the own checks of make signoff on the 1.3 layout
+checks-1.3: synth-1.3 metal-eco-1.3
+	@status=0; \
+	for target in check_clock check_route check-spares check-synchronizers check-handoff; do \
+	  $(on_1_3) $$target || status=1; done; \
+	for target in scan-sim xprop-sim latency; do \
+	  $(on_1_3) $$target NETLIST=$(ECO_1_3_DIR)/final.odb SCAN_DIR=build/scan_1_3 XPROP_DIR=build/xprop_1_3 LATENCY_DIR=build/latency_1_3 || status=1; done; \
+	exit $$status
+
+# slack at the patch's nets and the stall and broadcast nets, on the
+# parasitics of both sign-off runs
+eco-slack-1.3:
+	$(MAKE) --no-print-directory eco-slack ECO_PATCH=$(ECO_1_3_PATCH) ECO_DIR=$(ECO_1_3_DIR) \
+	  ECO_START_SPEF_DIR=build/signoff/$(TOP)/parasitics ECO_PATCHED_SPEF_DIR=build/signoff/$(TOP)-1.3/parasitics
+
+measure-nets-1.3:
+	$(on_1_3) measure-nets MEASURE_SPEF_DIR=build/signoff/$(TOP)-1.3/parasitics
+
+signoff-1.3: synth-1.3 metal-eco-1.3
+	signoff run $(SIGNOFF_1_3_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# Slack at the nets of a metal patch, one corner a session: the nets that it
+# taps on the start layout, on the parasitics of that layout's sign-off run,
+# and every net that it names on the patched layout, on the parasitics of
+# its own sign-off run, or of the patch stage's extraction
+ECO_SLACK_DIR ?= $(ECO_DIR)/slack
+ECO_START_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
+ECO_PATCHED_SPEF_DIR ?= $(ECO_DIR)/parasitics
+.PHONY: eco-slack
+eco-slack: $(ECO_DIR)/final.odb
+	@mkdir -p $(ECO_SLACK_DIR); status=0; for corner in slow fast; do \
+	  for side in start patched; do \
+	    if [ $$side = start ]; then db=$(ECO_START)/final.odb; folder=$(ECO_START_SPEF_DIR); \
+	    else db=$(ECO_DIR)/final.odb; folder=$(ECO_PATCHED_SPEF_DIR); fi; \
+	    spef=$$(ls $$folder/$$corner.spef $$folder/$${corner}_*.spef 2>/dev/null | head -1); \
+	    CHECK_DB=$$db CHECK_FUNC_SDC=$(CHECK_FUNC_SDC) ECO_PATCH=$(ECO_PATCH) ECO_SLACK_CORNER=$$corner \
+	      ECO_SLACK_SPEF=$${spef:-none} ECO_SLACK_REPORT=$(ECO_SLACK_DIR)/$${side}_$$corner.txt \
+	      $(call layout,flow/eco_slack.tcl,$(ECO_SLACK_DIR)/$${side}_$$corner.log) \
+	      || { echo "FAIL eco-slack on the $$side layout at $$corner, see $(ECO_SLACK_DIR)/$${side}_$$corner.log"; status=1; }; \
+	  done; \
+	done; grep -h '^net ' $(ECO_SLACK_DIR)/start_*.log $(ECO_SLACK_DIR)/patched_*.log | sort -k2,2 -s; exit $$status
 
 # own checks on netlists
 include tests/checks.mk
@@ -315,7 +402,7 @@ check-macro-reset: $(CHECK_NETLIST)
 
 # sign-off command
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 7
 # SIGNOFF_ARGS passes --record or --release to the whole run of make signoff
 SIGNOFF_ARGS ?=
 signoff_run = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
@@ -327,8 +414,16 @@ tool-commands:
 	@echo $(team_commands)
 
 # the project's test command
-test:
-	$(signoff_run) --only lock,design,bench,coverage,mutants --out build/signoff_test
+# The function checks of release 1.2 on rtl/ and of release 1.3 on its
+# patched copy, side by side
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+TEST_JOBS ?= 6
+test: $(RTL_1_3_FILES)
+	@mkdir -p build; status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(TEST_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff_test > build/signoff_test.log 2>&1 & base=$$!; \
+	signoff run $(SIGNOFF_1_3_CONFIG) -j $(TEST_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff_test_1_3 > build/signoff_test_1_3.log 2>&1 & change=$$!; \
+	wait $$base || status=1; wait $$change || status=1; \
+	cat build/signoff_test.log build/signoff_test_1_3.log; exit $$status
 
 early: $(FLOW_DIR)/place.odb
 	$(signoff_run) --early $(FLOW_DIR)/place.def --out build/signoff_early
@@ -337,13 +432,21 @@ early: $(FLOW_DIR)/place.odb
 # scripts on the final layout, then the whole sign-off run. Every step runs
 # even after a failure, and the target fails if any did.
 FINAL_DB := $(FLOW_DIR)/final.odb
-signoff: finish handoff
+# Release 1.3 is signed off beside release 1.2, whose layout it starts from.
+# The two sign-off runs go side by side, so that the kit's long extra DRC
+# rules of a record run overlap.
+signoff: finish handoff synth-1.3 metal-eco-1.3
 	@status=0; \
 	for target in check_floorplan check_clock check_route check-spares check-synchronizers check-handoff; do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; \
 	for target in scan-sim xprop-sim latency; do \
 	  $(MAKE) --no-print-directory $$target NETLIST=$(FINAL_DB) || status=1; done; \
-	$(signoff_run) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory checks-1.3 || status=1; \
+	mkdir -p build; \
+	$(signoff_run) $(SIGNOFF_ARGS) > build/signoff_1_2.log 2>&1 & base=$$!; \
+	signoff run $(SIGNOFF_1_3_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_1_3.log 2>&1 & change=$$!; \
+	wait $$base || status=1; wait $$change || status=1; \
+	echo "sign-off of release 1.2"; cat build/signoff_1_2.log; echo "sign-off of release 1.3"; cat build/signoff_1_3.log; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every step ended without a failure"; \
 	else echo "make signoff: a step failed, see above"; fi; exit $$status
 
@@ -351,3 +454,4 @@ signoff: finish handoff
 ci-flow: place check_floorplan check-macro-reset early route check_clock check_route check-spares check-spares-selftest \
   check-synchronizers check-synchronizers-selftest
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/final.odb
+	$(MAKE) equiv-1.3

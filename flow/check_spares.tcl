@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/spare_plan.tcl
+source flow/spare_use.tcl
 read_db $::env(CHECK_DB)
 
 set block [ord::get_db_block]
@@ -14,20 +15,6 @@ file mkdir [file dirname $report]
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-}
-
-# A spare is in use once an input leaves its group's ties or an output
-# drives a net.
-proc in_use {inst group} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal]} {
-      if {$net ne "NULL" && ![string match *tie* [$inst getName]] && [llength [$net getITerms]] > 1} { return 1 }
-    } elseif {[$iterm isInputSignal]} {
-      if {$net eq "NULL" || ![string match spare_${group}_* [$net getName]]} { return 1 }
-    }
-  }
-  return 0
 }
 
 # groups
@@ -127,7 +114,8 @@ foreach master [lsort [dict keys $cells_by_master]] {
 puts [format "INFO spare area %.0f um2, %.2f%% of %.0f um2 of standard cells without fill" \
   [expr {$spare_area / $units}] [expr {100.0 * $spare_area / $cell_area}] [expr {$cell_area / $units}]]
 puts [format "INFO farthest spare cell from its group's centre %.1f um (%s)" $worst_drift $worst_drift_group]
-puts "INFO spares in use: [llength $used][expr {[llength $used] ? " ([lrange $used 0 9])" : ""}]"
+puts "INFO spares in use: [llength $used] in [llength [lsort -unique [lmap name $used { regsub {^spare_(r[0-9]+_c[0-9]+)_.*} $name {\1} }]]] groups"
+foreach name $used { puts "INFO spare in use: $name" }
 
 set failures 0
 if {[llength $faults] == 0 && [llength $groups] == $planned} {

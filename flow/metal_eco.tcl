@@ -30,8 +30,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Patch
 # One edit a line: net NAME, connect INST PIN NET or disconnect INST PIN,
-# with the names as the DEF writes them. Anything else stops the stage.
-set arguments {net 1 connect 3 disconnect 2}
+# with the names as the DEF writes them, and top_layer LAYER once to keep
+# the new wires at or below LAYER. Anything else stops the stage.
+set arguments {net 1 connect 3 disconnect 2 top_layer 1}
 set edits {}
 set file [open $patch]
 set number 0
@@ -41,12 +42,25 @@ while {[gets $file line] >= 0} {
   if {![llength $words]} continue
   set command [lindex $words 0]
   if {![dict exists $arguments $command] || [llength $words] != 1 + [dict get $arguments $command]} {
-    error "$patch line $number: expected net NAME, connect INST PIN NET or disconnect INST PIN, not '[string trim $line]'"
+    error "$patch line $number: expected net NAME, connect INST PIN NET, disconnect INST PIN or top_layer LAYER, not '[string trim $line]'"
+  }
+  if {$command eq "top_layer"} {
+    if {[info exists top_layer]} { error "$patch line $number: a second top_layer" }
+    set top_layer [lindex $words 1]
+    if {[[ord::get_db_tech] findLayer $top_layer] eq "NULL"} { error "$patch line $number: no layer $top_layer" }
+    continue
   }
   lappend edits [list $number {*}$words]
 }
 close $file
 if {![llength $edits]} { error "$patch holds no edits" }
+
+# A top layer below Metal5 leaves the grid's straps and their masks alone.
+if {[info exists top_layer]} {
+  set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
+} else {
+  set top_layer Metal5
+}
 
 # Every cell's master and place, and every net's wiring, signal and supply,
 # so that whatever the router moved besides the patched nets is found.
@@ -185,7 +199,7 @@ foreach net [$block getNets] {
 }
 puts "held wiring: [llength $held] nets near the changed ones"
 
-detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter 64 -top_routing_layer $top_layer -verbose 1
 set router_violations [detailed_route_num_drvs]
 foreach entry $held {
   lassign $entry net wire swire

@@ -294,10 +294,12 @@ def trace(netlist):
             errors.append(f"chain {chain}: clocked by {clock}, not {CLOCK_OF_CHAIN[chain]}")
         chains.append((chain, order, int(inverted), clock, result))
 
-    # Every flop on exactly one chain. An unused spare flop is left out of
-    # the chains by design: its clock pin hangs on its own group's tie.
+    # Every flop on exactly one chain. A spare flop is left out of the chains
+    # by design: unused, its clock pin hangs on its own group's tie, and a
+    # metal change that uses it can't stitch it. Used ones are listed.
     missing = []
     spares = 0
+    used = []
     for instance, cell in netlist.cells.items():
         if SCAN_FLOP.match(cell) and instance not in owner:
             missing.append(instance)
@@ -306,10 +308,14 @@ def trace(netlist):
             clock = netlist.root(netlist.pins[instance].get("CLK") or "")
             if group and clock.startswith(f"spare_{group.group(1)}_low_"):
                 spares += 1
+            elif group:
+                used.append(instance)
             else:
                 missing.append(instance)
     if spares:
         print(f"unused spare flops, on no chain: {spares}")
+    if used:
+        print(f"spare flops in use, on no chain: {len(used)} ({', '.join(sorted(used))})")
     if missing:
         errors.append(f"{len(missing)} flops on no chain, for example {', '.join(sorted(missing)[:3])}")
     return chains, errors
