@@ -81,10 +81,13 @@ package rce_model;
     return class_of(lumas);
   endfunction
 
+  // A frame in fixed-class mode reads class 0 (a flat patch) of the phase everywhere.
   function automatic coef_addr_t coef_address(ref pixel_t pixels[$], input int base, input int width,
                                               input int last, input int y, input int phase_v,
-                                              input int x);
+                                              input int x, input bit fixed = 1'b0);
     /*verilator no_inline_task*/
+    if (fixed)
+      return {phase_v[0], 8'd0};
     return {phase_v[0], center_class(pixels, base, width, last, y, x)};
   endfunction
 
@@ -139,12 +142,13 @@ package rce_model;
   // One output beat: line is the output line (2y + v), x the input column
   function automatic beat_t frame_beat(ref pixel_t pixels[$], input int base, input int width,
                                        input int height, input int complete_lines,
-                                       input int line, input int x, input coef_word_t word);
+                                       input int line, input int x, input coef_word_t word,
+                                       input bit fixed = 1'b0);
     /*verilator no_inline_task*/
     beat_t beat;
     int last;
     last = complete_lines - 1;
-    beat.addr = coef_address(pixels, base, width, last, line >> 1, line & 1, x);
+    beat.addr = coef_address(pixels, base, width, last, line >> 1, line & 1, x, fixed);
     beat.data = center_pair(pixels, base, width, last, line >> 1, x, word);
     beat.sof = (line == 0) && (x == 0);
     beat.eol = (x == width - 1);
@@ -156,7 +160,8 @@ package rce_model;
   // height, still gives 2 x height lines, and none at all without a complete line.
   function automatic void frame_beats(ref pixel_t pixels[$], input int base, input int width,
                                       input int height, input int complete_lines,
-                                      ref coef_word_t words [512], ref beat_t beats[$]);
+                                      ref coef_word_t words [512], ref beat_t beats[$],
+                                      input bit fixed = 1'b0);
     /*verilator no_inline_task*/
     int last;
     coef_addr_t addr;
@@ -165,8 +170,9 @@ package rce_model;
     last = complete_lines - 1;
     for (int line = 0; line < 2 * height; line++)
       for (int x = 0; x < width; x++) begin
-        addr = coef_address(pixels, base, width, last, line >> 1, line & 1, x);
-        beats.push_back(frame_beat(pixels, base, width, height, complete_lines, line, x, words[addr]));
+        addr = coef_address(pixels, base, width, last, line >> 1, line & 1, x, fixed);
+        beats.push_back(frame_beat(pixels, base, width, height, complete_lines, line, x, words[addr],
+                                   fixed));
       end
   endfunction
 

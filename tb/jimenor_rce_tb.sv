@@ -14,7 +14,6 @@ module jimenor_rce_tb;
   localparam logic [11:0] REG_ID = 12'h01C;
   localparam logic [11:0] REG_WDATA = 12'h040;
   localparam logic [11:0] REG_RDATA = 12'h080;
-  localparam logic [31:0] ID_VALUE = 32'h5243_0100;
 
   localparam int BIT_BUSY = 8;
   localparam int BIT_PIX_RESET = 9;
@@ -85,6 +84,13 @@ module jimenor_rce_tb;
   string test_name = "workload";
   int seed = 1;
   real watchdog_us = 0.0;
+
+  // release under test, 12 for 1.0 to 1.2 and 13 for 1.3
+  int release_number = 12;
+  // FIXED_CLASS of the workload frame, -1 for both modes in turn
+  int fixed_class = -1;
+  logic [31:0] id_value = 32'h5243_0100;
+  logic [31:0] ctrl_mask = 32'h1;
 
 
   // The bench drives the inputs a little after each edge and reads the
@@ -277,6 +283,12 @@ module jimenor_rce_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("hclk_ns=%f", hclk_ns));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    void'($value$plusargs("release=%d", release_number));
+    void'($value$plusargs("fixed_class=%d", fixed_class));
+    if (release_number >= 13) begin
+      id_value = 32'h5243_0103;
+      ctrl_mask = 32'h3;
+    end
     void'($urandom(seed));
     hclk_phase_ns = 0.7 + 0.37 * (seed % 23);
     fork
@@ -531,7 +543,7 @@ module jimenor_rce_tb;
 
   function automatic void shadow_write(logic [11:0] addr, logic [31:0] data);
     if (addr == REG_CTRL)
-      fab_ctrl = data & 32'h1;
+      fab_ctrl = data & ctrl_mask;
     else if (addr == REG_WIDTH)
       fab_width = data & 32'h3FF;
     else if (addr == REG_HEIGHT)
@@ -559,6 +571,7 @@ module jimenor_rce_tb;
   function automatic void apply_config();
     u_board.cfg_width = fab_width;
     u_board.cfg_height = fab_height;
+    u_board.cfg_fixed = fab_ctrl[1];
     u_board.set_enable(fab_ctrl[0]);
   endfunction
 
@@ -582,8 +595,10 @@ module jimenor_rce_tb;
     hold_sof();
     @(posedge pix_clk);
     #0.1;
-    if (addr == REG_CTRL && data[0])
+    if (addr == REG_CTRL && data[0]) begin
+      u_board.cfg_fixed = data[1] & ctrl_mask[1];
       u_board.set_enable(1'b1);
+    end
     write_check(addr, data, 1'b0, "configuration write");
     fork
       begin
@@ -599,13 +614,13 @@ module jimenor_rce_tb;
     expect_reg(addr, value, what);
   endtask
 
-  task automatic configure(int width, int height, bit enable);
+  task automatic configure(int width, int height, bit enable, bit fixed = 1'b0);
     if (fab_width != width)
       config_write(REG_WIDTH, width);
     if (fab_height != height)
       config_write(REG_HEIGHT, height);
-    if (fab_ctrl[0] != enable)
-      config_write(REG_CTRL, enable);
+    if (fab_ctrl[0] != enable || fab_ctrl[1] != (fixed & ctrl_mask[1]))
+      config_write(REG_CTRL, {fixed, enable});
     wait (sof_holds == 0);
   endtask
 
@@ -860,6 +875,7 @@ module jimenor_rce_tb;
     beat_t beats[$];
     int errors_before;
     int eol_count;
+    int moved;
     errors_before = errors;
 
     if (luma(gray(1023)) != 1023 || luma({10'd1, 10'd2, 10'd3}) != 2 || luma({10'd3, 10'd0, 10'd0}) != 0)
@@ -959,6 +975,35 @@ module jimenor_rce_tb;
       frame_beats(frame, 0, 16, 4, 0, words, beats);
       if (beats.size() != 0)
         fail("model: a frame without a complete line gave beats");
+
+      // fixed class: identity in word 000, the line below in word 100, zero elsewhere
+      for (int a = 0; a < 512; a++)
+        words[a] = '0;
+      words[0] = set_tap(set_tap('0, 0, 0, 11'sd512), 1, 3, 11'sd512);
+      words[256] = set_tap(set_tap('0, 0, 4, 11'sd512), 1, 4, 11'sd512);
+      beats.delete();
+      frame_beats(frame, 0, 16, 4, 4, words, beats, 1'b1);
+      moved = 0;
+      foreach (beats[i]) begin
+        int line;
+        int x;
+        int below;
+        line = i / 16;
+        x = i % 16;
+        below = (line / 2 + 1 > 3) ? 3 : line / 2 + 1;
+        if (coef_address(frame, 0, 16, 3, line / 2, line % 2, x) != {line[0], 8'd0})
+          moved++;
+        if (beats[i].addr !== {line[0], 8'd0})
+          fail($sformatf("model: fixed class gave word %03h at line %0d beat %0d", beats[i].addr, line, x));
+        else if (line % 2 == 0 && (beats[i].data[29:0] !== frame[(line / 2) * 16 + x] ||
+                                   beats[i].data[59:30] !== frame[(line / 2) * 16 + (x == 15 ? 15 : x + 1)]))
+          fail($sformatf("model: fixed class, even line %0d beat %0d", line, x));
+        else if (line % 2 == 1 && (beats[i].data[29:0] !== frame[below * 16 + x] ||
+                                   beats[i].data[59:30] !== frame[below * 16 + x]))
+          fail($sformatf("model: fixed class, odd line %0d beat %0d", line, x));
+      end
+      if (moved == 0)
+        fail("model: no center of the random frame has a class other than 0");
     end
 
     if (errors != errors_before)
@@ -968,20 +1013,32 @@ module jimenor_rce_tb;
   // ---------------------------------------------------------------------------
   // workload: 960x20, out_ready at 1, a coefficient write every 64 cycles
 
-  task automatic test_workload();
-    int plan;
+  // One workload frame with its own line timing. The counts and checks are
+  // those of the frame alone, and name is "" in a run of one frame.
+  task automatic workload_frame(int plan, bit fixed, string name, output int figure);
     int repeat_addr;
     longint target;
     longint active_cycles;
-    startup();
-    clear_needed();
-    plan = plan_frame(960, 20, PATTERN_RANDOM);
-    need_plan(plan, 20);
-    load_needed(WORD_MIXED);
-    configure(960, 20, 1'b1);
+    longint beats_before;
+    longint fixed_before;
+    longint moved_before;
+    longint beats;
+    string suffix;
+    string what;
+    suffix = "";
+    what = "workload";
+    if (name != "") begin
+      suffix = {"_", name};
+      what = {"workload, ", name, " frame"};
+    end
+    u_board.restart_timing();
+    beats_before = u_board.beats_out;
+    fixed_before = u_board.fixed_beats;
+    moved_before = u_board.fixed_moved;
+    configure(960, 20, 1'b1, fixed);
 
     // every periodic write is a bare COEF_CMD on the same word and address
-    repeat_addr = coef_address(plan_pixels, plans[plan].base, 960, 19, 10, 0, 480);
+    repeat_addr = coef_address(plan_pixels, plans[plan].base, 960, 19, 10, 0, 480, fixed);
     coef_write(repeat_addr, u_board.latest_word(repeat_addr), 1'b1);
 
     background_run = 1'b1;
@@ -1010,7 +1067,7 @@ module jimenor_rce_tb;
     join_none
 
     send_whole(plan);
-    drain(200000, "workload");
+    drain(200000, what);
     background_run = 1'b0;
     wait (background_done);
     wait_not_busy("last periodic write");
@@ -1018,32 +1075,95 @@ module jimenor_rce_tb;
     // Counts from the first to the last output beat. Between the stalls each
     // cycle of a line carries one beat of two pixels, so line_cycles less the
     // three stall counts must equal output_beats.
+    beats = u_board.beats_out - beats_before;
     active_cycles = u_board.line_cycles - u_board.ready_low_cycles - u_board.write_stall_cycles -
                     u_board.read_stall_cycles;
-    $display("COUNT pix_cycles %0d", u_board.last_beat_cycle - u_board.first_beat_cycle + 1);
-    $display("COUNT line_cycles %0d", u_board.line_cycles);
-    $display("COUNT output_beats %0d", u_board.beats_out);
-    $display("COUNT stall_out_ready %0d", u_board.ready_low_cycles);
-    $display("COUNT stall_write_slot %0d", u_board.write_stall_cycles);
-    $display("COUNT stall_read_slot %0d", u_board.read_stall_cycles);
-    $display("COUNT coef_writes_issued %0d", background_writes);
-    $display("COUNT coef_writes_landed %0d", background_landed);
-    $display("FIGURE sweep_cycles %0d", u_board.worst_line);
-    note($sformatf("workload: %0d output lines, %0d cycles inside lines less stalls, %0d output pixels",
-                   u_board.lines_measured, active_cycles, 2 * u_board.beats_out));
-    if (active_cycles != u_board.beats_out)
-      fail($sformatf("workload: %0d cycles inside lines without a stall, but %0d output beats",
-                     active_cycles, u_board.beats_out));
+    figure = u_board.worst_line;
+    $display("COUNT pix_cycles%s %0d", suffix, u_board.last_beat_cycle - u_board.first_beat_cycle + 1);
+    $display("COUNT line_cycles%s %0d", suffix, u_board.line_cycles);
+    $display("COUNT output_beats%s %0d", suffix, beats);
+    $display("COUNT stall_out_ready%s %0d", suffix, u_board.ready_low_cycles);
+    $display("COUNT stall_write_slot%s %0d", suffix, u_board.write_stall_cycles);
+    $display("COUNT stall_read_slot%s %0d", suffix, u_board.read_stall_cycles);
+    $display("COUNT coef_writes_issued%s %0d", suffix, background_writes);
+    $display("COUNT coef_writes_landed%s %0d", suffix, background_landed);
+    if (name == "")
+      $display("FIGURE sweep_cycles %0d", figure);
+    note($sformatf("%s: %0d output lines, %0d cycles inside lines less stalls, %0d output pixels",
+                   what, u_board.lines_measured, active_cycles, 2 * beats));
+    if (active_cycles != beats)
+      fail($sformatf("%s: %0d cycles inside lines without a stall, but %0d output beats",
+                     what, active_cycles, beats));
     if (background_landed != background_writes)
-      fail($sformatf("workload: %0d periodic writes issued, %0d completed", background_writes,
+      fail($sformatf("%s: %0d periodic writes issued, %0d completed", what, background_writes,
                      background_landed));
     if (u_board.lines_measured != 40)
-      fail($sformatf("workload: %0d output lines measured, expected 40", u_board.lines_measured));
-    if (u_board.worst_line != 960)
-      fail($sformatf("workload: sweep figure %0d, expected 960", u_board.worst_line));
+      fail($sformatf("%s: %0d output lines measured, expected 40", what, u_board.lines_measured));
+    if (figure != 960)
+      fail($sformatf("%s: sweep figure %0d, expected 960", what, figure));
     if (u_board.commands_charged < 40 * 14)
-      fail($sformatf("workload: only %0d write stalls fell inside lines", u_board.commands_charged));
-    check_flags(1'b0, "workload");
+      fail($sformatf("%s: only %0d write stalls fell inside lines", what, u_board.commands_charged));
+    if (fixed) begin
+      note($sformatf("%s: %0d fixed-class beats, %0d of them on a patch whose class is not 0", what,
+                     u_board.fixed_beats - fixed_before, u_board.fixed_moved - moved_before));
+      if (u_board.fixed_beats - fixed_before != beats || u_board.fixed_moved == moved_before)
+        fail({what, ": the frame did not run in fixed-class mode"});
+    end else if (u_board.fixed_beats != fixed_before) begin
+      fail({what, ": the frame ran in fixed-class mode"});
+    end
+    check_flags(1'b0, what);
+  endtask
+
+  // Release 1.3 runs the frame in normal mode and then in fixed-class mode,
+  // unless +fixed_class picks one mode.
+  task automatic test_workload();
+    int plan;
+    int figure;
+    int worst;
+    int figures[$];
+    bit modes[$];
+    string name;
+    if (release_number < 13 || fixed_class == 0)
+      modes = '{1'b0};
+    else if (fixed_class > 0)
+      modes = '{1'b1};
+    else
+      modes = '{1'b0, 1'b1};
+
+    startup();
+    clear_needed();
+    plan = plan_frame(960, 20, PATTERN_RANDOM);
+    need_plan(plan, 20);
+    if (modes[modes.size() - 1]) begin
+      needed[0] = 1'b1;
+      needed[256] = 1'b1;
+    end
+    load_needed(WORD_MIXED);
+
+    worst = 0;
+    foreach (modes[i]) begin
+      name = "";
+      if (modes.size() > 1 && modes[i])
+        name = "fixed";
+      else if (modes.size() > 1)
+        name = "normal";
+      workload_frame(plan, modes[i], name, figure);
+      figures.push_back(figure);
+      if (figure > worst)
+        worst = figure;
+    end
+
+    // The mode name goes through a string variable, because a choice between
+    // string literals of unequal length prints padded in Verilator.
+    if (modes.size() > 1)
+      $display("FIGURE sweep_cycles %0d", worst);
+    if (release_number >= 13)
+      foreach (modes[i]) begin
+        name = "normal";
+        if (modes[i])
+          name = "fixed";
+        $display("FIGURE sweep_cycles_%s %0d", name, figures[i]);
+      end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1800,7 +1920,7 @@ module jimenor_rce_tb;
     logic [31:0] data;
     if (kind == 0) begin
       u_ahb.transfer_now(1'b0, REG_ID, 32'h0, 3'd2, data, last_error, last_waits);
-      if (last_error || data !== ID_VALUE)
+      if (last_error || data !== id_value)
         fail($sformatf("first transfer after hresetn: ID read gave %h, %s", data,
                        response_name(last_error)));
     end else begin
@@ -1820,7 +1940,7 @@ module jimenor_rce_tb;
     expect_reg(REG_CTRL, 32'h0, "CTRL after hresetn");
     expect_reg(REG_WIDTH, 32'd960, "WIDTH after hresetn");
     expect_reg(REG_HEIGHT, 32'd540, "HEIGHT after hresetn");
-    expect_reg(REG_ID, ID_VALUE, "ID after hresetn");
+    expect_reg(REG_ID, id_value, "ID after hresetn");
     read_reg(REG_STATUS, data);
     if (data[3:0] !== 4'h0 || data[BIT_BUSY] !== 1'b0)
       fail($sformatf("STATUS after hresetn reads %h", data));
@@ -2143,7 +2263,7 @@ module jimenor_rce_tb;
     expect_reg(REG_HEIGHT, 32'd540, "HEIGHT reset");
     expect_reg(REG_STATUS, 32'h0, "STATUS reset");
     expect_reg(REG_IRQ_EN, 32'h0, "IRQ_EN reset");
-    expect_reg(REG_ID, ID_VALUE, "ID");
+    expect_reg(REG_ID, id_value, "ID");
     expect_reg(REG_COEF_CMD, 32'h0, "COEF_CMD read");
     if (irq !== 1'b0)
       fail("irq high after reset");
@@ -2153,7 +2273,7 @@ module jimenor_rce_tb;
     write_waits(REG_IRQ_EN, 32'hFFFF_FFFF, 0, "IRQ_EN");
     expect_reg(REG_IRQ_EN, 32'hF, "IRQ_EN unused bits");
     write_reg(REG_IRQ_EN, 32'h0);
-    config_expect(REG_CTRL, 32'hFFFF_FFFE, 32'h0, "CTRL with bit 0 clear");
+    config_expect(REG_CTRL, 32'hFFFF_FFFE, 32'hFFFF_FFFE & ctrl_mask, "CTRL with bit 0 clear");
     config_expect(REG_WIDTH, 32'd16, 32'd16, "WIDTH 16");
     config_expect(REG_WIDTH, 32'd958, 32'd958, "WIDTH 958");
     config_expect(REG_WIDTH, 32'hFFFF_FC00 | 32'd640, 32'd640, "WIDTH with unused bits set");
@@ -2354,14 +2474,287 @@ module jimenor_rce_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // fixed-class mode (CTRL.FIXED_CLASS, release 1.3)
+
+  // CTRL write with ENABLE at 1 and the given mode
+  task automatic set_mode(bit fixed);
+    config_write(REG_CTRL, {fixed, 1'b1});
+  endtask
+
+  // wait for the next in_sof to be taken, with up to limit cycles
+  task automatic wait_frame_taken(int count_before, int limit, string what);
+    int waited;
+    waited = 0;
+    while (u_board.frames.size() <= count_before && waited < limit) begin
+      @(posedge pix_clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%s: in_sof not taken after %0d cycles", what, limit));
+  endtask
+
+  task automatic test_fixed();
+    int first;
+    int plan;
+    int trained;
+    int count;
+    int frames_before;
+    int done_before;
+    longint fixed_before;
+    int input_writes;
+    int output_writes;
+    bit modes[$];
+    longint sof_at;
+    longint base;
+    coef_word_t word;
+
+    if (release_number < 13) begin
+      fail("fixed: FIXED_CLASS needs +release=13");
+      return;
+    end
+    startup();
+
+    // register: reset value, both bits, unused bits
+    expect_reg(REG_CTRL, 32'h0, "CTRL after hresetn");
+    expect_reg(REG_ID, id_value, "ID");
+    config_expect(REG_CTRL, 32'h2, 32'h2, "CTRL with FIXED_CLASS alone");
+    config_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h3, "CTRL with every bit set");
+    config_expect(REG_CTRL, 32'h1, 32'h1, "CTRL with FIXED_CLASS cleared");
+    config_expect(REG_CTRL, 32'hFFFF_FFFC, 32'h0, "CTRL with bits 1:0 clear");
+    wait (sof_holds == 0);
+
+    // frames of mixed content, a random word for every class in use and for class 0
+    configure(32, 8, 1'b1);
+    clear_needed();
+    needed[0] = 1'b1;
+    needed[256] = 1'b1;
+    first = plans.size();
+    for (int i = 0; i < 8; i++) begin
+      plan = plan_frame(32, 8, (i % 2 == 0) ? PATTERN_RANDOM : pattern_t'($urandom_range(PATTERN_COUNT - 1)));
+      need_plan(plan, 8);
+    end
+    plan = plan_frame(24, 6, PATTERN_CHECKER);
+    need_plan(plan, 6);
+    need_plan(first, 5);
+    load_needed(WORD_MIXED);
+
+    // modes in turn, each written while the frame before is still coming in
+    u_source.gap_percent = 10;
+    u_source.gap_run_max = 4;
+    u_sink.stall_percent = 25;
+    u_sink.stall_run_max = 6;
+    modes = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0};
+    configure(32, 8, 1'b1, modes[0]);
+    sof_at = u_source.sent;
+    send_whole(first);
+    for (int i = 1; i < 8; i++) begin
+      while (u_source.sent <= sof_at)
+        @(posedge pix_clk);
+      if (modes[i] != fab_ctrl[1])
+        set_mode(modes[i]);
+      sof_at = u_source.sent + u_source.pending();
+      send_whole(first + i);
+    end
+
+    // size and mode in one change, back to the old size in fixed mode
+    while (u_source.sent <= sof_at)
+      @(posedge pix_clk);
+    configure(24, 6, 1'b1, 1'b1);
+    send_whole(first + 8);
+    wait_source_empty();
+    configure(32, 8, 1'b1, 1'b1);
+    drain(60000, "modes in turn");
+    check_flags(1'b0, "modes in turn");
+    note($sformatf("fixed: %0d fixed-class beats so far, %0d of them on a patch whose class is not 0",
+                   u_board.fixed_beats, u_board.fixed_moved));
+
+    // CTRL writes during a frame, on its input side and on its output side alone
+    input_writes = 0;
+    output_writes = 0;
+    for (int k = 0; k < 6; k++) begin
+      frames_before = u_board.frames.size();
+      send_whole(first + k);
+      wait_frame_taken(frames_before, 20000, "mode write in a frame");
+      if (k % 2 == 0) begin
+        while (u_board.open && u_board.in_count < 3 * 32)
+          @(posedge pix_clk);
+        if (u_board.open)
+          input_writes++;
+      end else begin
+        while (u_board.open || (u_board.outstanding() && u_board.out_frame < frames_before))
+          @(posedge pix_clk);
+        wait_pix(random_range(0, 20));
+        if (u_board.outstanding() && u_board.out_frame == frames_before)
+          output_writes++;
+      end
+      set_mode(!fab_ctrl[1]);
+    end
+    drain(60000, "mode writes in a frame");
+    if (input_writes < 3 || output_writes < 3)
+      fail($sformatf("fixed: %0d writes on the input side and %0d on the output side, expected 3 each",
+                     input_writes, output_writes));
+    check_flags(1'b0, "mode writes in a frame");
+
+    // A frame closed early in fixed mode by an in_sof in normal mode
+    configure(32, 8, 1'b1, 1'b1);
+    send_plan(first, 5 * 32 + 7);
+    wait_source_empty();
+    set_mode(1'b0);
+    send_whole(first + 1);
+    drain(40000, "fixed frame closed early");
+    check_flags(1'b0, "fixed frame closed early");
+
+    // Short frames in turn, each closed by the in_sof of the next. A frame of
+    // fewer than three lines is promoted only once it ends, so the next frame
+    // starts a few cycles behind the promote, before the first feed reaches E5.
+    configure(32, 8, 1'b1, 1'b0);
+    for (int k = 0; k < 12; k++) begin
+      if (k == 6) begin
+        u_sink.stall_percent = 40;
+        u_sink.stall_run_max = 12;
+      end
+      sof_at = u_source.sent + u_source.pending();
+      send_plan(first + k % 8, (1 + k % 2) * 32 + random_range(0, 31));
+      while (u_source.sent <= sof_at)
+        @(posedge pix_clk);
+      set_mode(!fab_ctrl[1]);
+    end
+    send_whole(first);
+    drain(60000, "short frames in turn");
+    u_sink.stall_percent = 25;
+    u_sink.stall_run_max = 6;
+    check_flags(1'b0, "short frames in turn");
+
+    // An in_sof held for ENABLE takes the mode that comes with ENABLE
+    u_source.gap_percent = 0;
+    configure(32, 8, 1'b0, 1'b0);
+    frames_before = u_board.frames.size();
+    send_whole(first + 2);
+    wait_frame_taken(frames_before, 2000, "in_sof held for ENABLE");
+    expect_quiet(100, "in_sof held with ENABLE at 0");
+    config_write(REG_CTRL, 32'h3);
+    drain(40000, "held in_sof, ENABLE with FIXED_CLASS");
+    config_expect(REG_CTRL, 32'h2, 32'h2, "CTRL with FIXED_CLASS and ENABLE at 0");
+    wait (sof_holds == 0);
+    frames_before = u_board.frames.size();
+    send_whole(first + 3);
+    wait_frame_taken(frames_before, 2000, "in_sof held for ENABLE");
+    expect_quiet(100, "in_sof held with ENABLE at 0 and FIXED_CLASS at 1");
+    config_write(REG_CTRL, 32'h1);
+    drain(40000, "held in_sof, ENABLE without FIXED_CLASS");
+    check_flags(1'b0, "in_sof held for ENABLE");
+
+    // coefficient commands during fixed-class frames: both class 0 words and a trained one
+    u_source.gap_percent = 10;
+    configure(32, 8, 1'b1, 1'b1);
+    trained = 0;
+    for (int x = 0; x < 32 && trained[7:0] == 0; x++)
+      trained = coef_address(plan_pixels, plans[first].base, 32, 7, 3, 0, x);
+    base = u_board.beats_out;
+    done_before = u_board.frames_done;
+    for (int i = 0; i < 3; i++)
+      send_whole(first + 4 + i);
+    while (u_board.beats_out < base + 40)
+      @(posedge pix_clk);
+    coef_write(0, random_word(WORD_SMOOTH), 1'b1);
+    coef_write(256, random_word(WORD_SMOOTH), 1'b1);
+    coef_write(trained, random_word(WORD_SMOOTH), 1'b1);
+    coef_read(trained, word);
+    if (word !== u_board.latest_word(trained))
+      fail($sformatf("fixed: read of word %03h during a fixed frame gave %h, expected %h", trained, word,
+                     u_board.latest_word(trained)));
+    coef_read(256, word);
+    if (word !== u_board.latest_word(256))
+      fail($sformatf("fixed: read of word 100 during a fixed frame gave %h, expected %h", word,
+                     u_board.latest_word(256)));
+    if (u_board.frames_done >= done_before + 3)
+      fail("bench: the fixed frames ended before the coefficient commands");
+    drain(60000, "coefficient commands in fixed frames");
+    if (u_board.current[0] == 0 || u_board.current[256] == 0)
+      fail($sformatf("fixed: output never switched to the new class 0 words (versions in use %0d and %0d)",
+                     u_board.current[0], u_board.current[256]));
+    coef_expect(0, u_board.latest_word(0), "word 000 after the write in a fixed frame");
+
+    // the trained word took effect for a normal frame
+    set_mode(1'b0);
+    send_whole(first);
+    drain(40000, "normal frame after the commands");
+    check_flags(1'b0, "coefficient commands in fixed frames");
+
+    // pixel reset in a fixed frame: the transfer after it brings the mode back
+    configure(32, 8, 1'b1, 1'b1);
+    base = u_board.beats_out;
+    send_whole(first + 5);
+    send_whole(first + 6);
+    while (u_board.beats_out < base + 200)
+      @(posedge pix_clk);
+    u_source.hold_all = 1'b1;
+    u_source.flush();
+    pixel_reset(4.0);
+    apply_config();
+    send_whole(first + 7);
+    u_source.hold_all = 1'b0;
+    fixed_before = u_board.fixed_beats;
+    drain(40000, "frame after the pixel reset");
+    if (u_board.fixed_beats - fixed_before != 2 * 32 * 8)
+      fail($sformatf("fixed: %0d fixed-class beats after the pixel reset, expected %0d",
+                     u_board.fixed_beats - fixed_before, 2 * 32 * 8));
+    check_flags(1'b0, "pixel reset in a fixed frame");
+
+    // hresetn in a fixed frame: the frame finishes fixed, CTRL reads 0, the next frame is normal
+    count = u_board.frames.size();
+    send_whole(first + 2);
+    send_whole(first + 3);
+    wait_frame_taken(count, 20000, "frame before hresetn");
+    hold_sof();
+    while (u_board.in_count < 50)
+      @(posedge pix_clk);
+    #(hclk_ns * 0.37);
+    fabric_reset(9);
+    first_cycle_transfer(0);
+    check_fabric_reset_values();
+    drain_started(40000, "fixed frame across hresetn");
+    if (u_source.pending() != 32 * 8)
+      fail($sformatf("fixed: %0d beats left in the source after hresetn, expected one frame",
+                     u_source.pending()));
+    config_write(REG_WIDTH, 32);
+    config_write(REG_HEIGHT, 8);
+    wait (sof_holds == 1);
+    apply_config();
+    release_sof();
+    expect_quiet(200, "after hresetn with ENABLE at 0");
+    fixed_before = u_board.fixed_beats;
+    config_write(REG_CTRL, 32'h1);
+    drain(40000, "frame after hresetn");
+    if (u_board.fixed_beats != fixed_before)
+      fail("fixed: the frame after hresetn ran in fixed-class mode");
+    check_flags(1'b0, "hresetn in a fixed frame");
+
+    note($sformatf("fixed: %0d fixed-class beats of %0d, %0d of them on a patch whose class is not 0",
+                   u_board.fixed_beats, u_board.beats_out, u_board.fixed_moved));
+    if (u_board.fixed_moved < 2000)
+      fail($sformatf("fixed: only %0d fixed-class beats on a patch whose class is not 0",
+                     u_board.fixed_moved));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // run selection, watchdog, verdict
 
   initial begin
     #0;
+    // Seed this process as well. A simulator with random stability gives each
+    // initial block its own generator, which the seeding above leaves alone.
+    // Release 1.2 runs keep the unseeded stream of their recorded results.
+    if (release_number >= 13)
+      void'($urandom(seed));
     for (int n = 0; n < 12; n++)
       staging_known[n] = 1'b0;
-    note($sformatf("test %s, seed %0d, pix_clk %0.3f ns, hclk %0.3f ns at phase %0.2f ns, TAPS %0d",
-                   test_name, seed, period_ns, hclk_ns, hclk_phase_ns, TAPS));
+    note($sformatf("test %s, seed %0d, pix_clk %0.3f ns, hclk %0.3f ns at phase %0.2f ns, TAPS %0d, release 1.%0d",
+                   test_name, seed, period_ns, hclk_ns, hclk_phase_ns, TAPS, release_number - 10));
+    if (release_number != 12 && release_number != 13)
+      fail($sformatf("unknown release %0d, expected 12 or 13", release_number));
+    if (fixed_class > 0 && release_number < 13)
+      fail("+fixed_class=1 needs +release=13");
     model_cases();
     case (test_name)
       "workload": test_workload();
@@ -2373,6 +2766,7 @@ module jimenor_rce_tb;
       "fabreset": test_fabreset();
       "minreset": test_minreset();
       "regs": test_regs();
+      "fixed": test_fixed();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

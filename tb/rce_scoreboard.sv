@@ -41,6 +41,7 @@ module rce_scoreboard
     int lines;
     bit closed;
     bit enabled;
+    bit fixed;
   } frame_t;
 
   typedef struct {
@@ -62,6 +63,7 @@ module rce_scoreboard
   int cfg_width = 960;
   int cfg_height = 540;
   bit cfg_enable = 1'b0;
+  bit cfg_fixed = 1'b0;
 
   // coefficient words: every version written, the one in use, and the landing
   coef_word_t versions [512][$];
@@ -74,6 +76,10 @@ module rce_scoreboard
   longint beats_out = 0;
   int frames_done = 0;
   int mismatches = 0;
+
+  // fixed-class beats, and those of them whose own class is not 0
+  longint fixed_beats = 0;
+  longint fixed_moved = 0;
 
   // marker flags that must be set, that may be set, and when they were caused
   logic [2:0] flags_expected = '0;
@@ -150,7 +156,7 @@ module rce_scoreboard
     return versions[addr].size() > 0;
   endfunction
 
-  // An in_sof taken while ENABLE is 0 waits, and takes the size that comes with ENABLE = 1.
+  // An in_sof taken while ENABLE is 0 waits, and takes the size and mode that come with ENABLE = 1.
   function automatic void set_enable(bit value);
     int index;
     cfg_enable = value;
@@ -158,8 +164,22 @@ module rce_scoreboard
     if (value && open && !frames[index].enabled) begin
       frames[index].width = cfg_width;
       frames[index].height = cfg_height;
+      frames[index].fixed = cfg_fixed;
       frames[index].enabled = 1'b1;
     end
+  endfunction
+
+  // line timing from here on, for a run that measures more than one frame
+  function automatic void restart_timing();
+    worst_line = 0;
+    lines_measured = 0;
+    commands_charged = 0;
+    line_cycles = 0;
+    ready_low_cycles = 0;
+    write_stall_cycles = 0;
+    read_stall_cycles = 0;
+    first_beat_cycle = -1;
+    last_beat_cycle = 0;
   endfunction
 
   function automatic void note_command(int stall_cycles);
@@ -203,6 +223,7 @@ module rce_scoreboard
       frame.lines = 0;
       frame.closed = 1'b0;
       frame.enabled = cfg_enable;
+      frame.fixed = cfg_fixed;
       frames.push_back(frame);
       open = 1'b1;
       in_count = 0;
@@ -246,6 +267,7 @@ module rce_scoreboard
     coef_addr_t addr;
     pair_t model_pair;
     logic [2:0] markers;
+    string mode;
 
     beats_out++;
     beat_first = 1'b0;
@@ -267,7 +289,12 @@ module rce_scoreboard
       fail($sformatf("frame %0d line %0d came out before input line %0d was complete",
                      out_frame, out_line, need));
 
-    addr = coef_address(pixels, frame.base, frame.width, last, y, v, out_x);
+    addr = coef_address(pixels, frame.base, frame.width, last, y, v, out_x, frame.fixed);
+    if (frame.fixed) begin
+      fixed_beats++;
+      if (coef_address(pixels, frame.base, frame.width, last, y, v, out_x) != addr)
+        fixed_moved++;
+    end
     if (versions[addr].size() == 0) begin
       fail($sformatf("bench: coefficient word %03h used before it was loaded", addr));
     end else begin
@@ -294,8 +321,11 @@ module rce_scoreboard
           if (data === center_pair(pixels, frame.base, frame.width, last, y, out_x, versions[addr][j]))
             fail($sformatf("word %03h went back to an older version at frame %0d line %0d beat %0d",
                            addr, frames_done, out_line, out_x));
-        fail($sformatf("frame %0d line %0d beat %0d word %03h: out_data %h, model %h",
-                       frames_done, out_line, out_x, addr, data, model_pair));
+        mode = "";
+        if (frame.fixed)
+          mode = " (fixed class)";
+        fail($sformatf("frame %0d line %0d beat %0d word %03h%s: out_data %h, model %h",
+                       frames_done, out_line, out_x, addr, mode, data, model_pair));
       end else if (due && newest_match < landed_version[addr]) begin
         fail($sformatf("word %03h still old %0d beats after its write landed", addr,
                        beats_out - landed_beat[addr]));

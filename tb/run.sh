@@ -4,21 +4,23 @@
 # names, called as: WRAPPER TOP ARGUMENT_FILE LOG, where the argument file holds
 # the sources and the run's plusargs. Runs can be given as arguments instead,
 # for example tb/run.sh verilator "+test=regs". BENCH_OUT moves the build
-# folder away from build/bench.
+# folder away from build/bench, and DESIGN_JSON names another design file
+# (design_1_3.json runs release 1.3).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 mode=${1:-verilator}
 shift || true
 out=${BENCH_OUT:-build/bench}
+design=${DESIGN_JSON:-design.json}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 
-mapfile -t rtl < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
+mapfile -t rtl < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["files"]]' "$design")
 if [ $# -gt 0 ]; then
   runs=("$@")
 else
-  mapfile -t runs < <(python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
+  mapfile -t runs < <(python3 -c 'import json, sys; [print(p) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' "$design")
 fi
 
 mkdir -p "$out/logs"
