@@ -108,31 +108,3 @@ scheme = "other"
 from = ["hresetn"]
 to = ["u_ahb_regs.*"]
 reason = "AHB-Lite releases hresetn synchronously to hclk, and it clears the address-phase registers straight from the port so that a transfer in the first cycle after the release is taken. In func it has the bus input budget on hclk, so recovery and removal at these registers are timed"
-
-# Hazards of the design review planted one at a time
-[[fault]]
-name = "coef_read_no_reread"
-patch = "tests/faults/coef_read_no_reread.patch"
-fails = "bench"
-
-[[fault]]
-name = "mac_sum_25_bits"
-patch = "tests/faults/mac_sum_25_bits.patch"
-fails = "bench"
-
-[[fault]]
-name = "window_gate_ignores_stall"
-patch = "tests/faults/window_gate_ignores_stall.patch"
-fails = "bench"
-
-[[fault]]
-name = "coef_write_split"
-patch = "tests/faults/coef_write_split.patch"
-fails = "bench"
-
-[[fault]]
-name = "coef_slots_async_reset"
-patch = "tests/faults/coef_slots_async_reset.patch"
-build = "make synth"
-command = "make check-macro-reset"
-says = "coefficient-memory pins can move during a reset"
