@@ -225,6 +225,66 @@ Reading the design that first reached SIGNOFF PASS (runs r05 and r06, layout of 
      - The ECO runs until 0.125 ns of setup and 0.075 ns of hold are left, read with scan and test mode off as in func, and aims at 0.15 and 0.08 ns.
      - sign-off ``slack``, r08
 
+Release 1.3 change in metal
+---------------------------
+
+FIXED_CLASS was read for the faults that a change on spare cells brings before the patch was written, and the patch was then judged by the sign-off command and the project's own checks (run r21 and the sign-off runs of release 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A spare flop joins a clock leaf that is full or far from it, so the leaf breaks the fanout limit of 8 or the new flop lands late and skews the tree or fails hold.
+     - high
+     - Each flop joins a leaf that had 7 sinks or fewer and runs within 75 um of the group. ``pix_clk`` keeps 2.140 ns insertion and 0.513 ns skew over 5,932 sinks (2.139 and 0.512 ns in 1.2), and ``[frozen]`` lets only the seven flops change the tree.
+     - ``make check_clock``, sign-off ``clocks``, ``electrical``, ``frozen``
+   * - M2
+     - The new bit crosses apart from its configuration word, through its own path or at another edge, so a frame takes FIXED_CLASS from one set and its size from another.
+     - high
+     - ``cfg_fixed`` loads on the ``take_config`` enable of ``cfg_enable`` while the request holds the word. The crossing list names the spare flop that holds ``reg_fixed`` as qualified data, and the 8.0 ns crossing delay bounds it.
+     - ``fixed``, sign-off ``crossings``, fault ``fixed_cfg_from_enable``
+   * - M3
+     - The class gate goes on a path without slack, at the classifier's compare, and takes setup from the worst path.
+     - high
+     - The gate sits after the address register, whose paths to the coefficient macros had 2.4 to 4.2 ns at the slow corner. Bit 2, whose next buffer is 650 um away, gets a ``buf_8``. The worst gated path keeps 1.116 ns, and the block's worst setup stays at +0.173 ns on a line-store read path.
+     - sign-off ``slack``, ``make eco-slack``
+   * - M4
+     - ``ID`` or the CTRL read-back decodes wrongly, so software can't tell 1.3 from 1.2 or reads FIXED_CLASS back as 0.
+     - medium
+     - Bit 1 of ``ahb_hrdata`` takes ``reg_fixed`` under the CTRL pick and both low bits take the ID pick, ahead of the output buffers.
+     - ``fixed``, ``regs``, faults ``fixed_readback``, ``fixed_id``
+   * - M5
+     - A short new wire between spare cells of one group fails hold, most of all where two flops hang on leaves of different gates.
+     - medium
+     - Three hold loops read 0.105 to 0.117 ns at the fast corner on the first patch and got delay from spares (inverter pairs and an ``xor2`` with one input tied low). The new paths keep 0.132 ns, and the block's hold 0.120 ns (0.124 ns in 1.2).
+     - sign-off ``slack``
+   * - M6
+     - The seven spare flops are plain ``sg13g2_dfrbp_1`` cells outside the scan chains, so production test can't control or observe FIXED_CLASS and its copies, and the scan flops around them see them as logic.
+     - medium
+     - Known limit of a change on spares. The scan chains are unchanged and their shift passes, and the flops' logic is tested only by function.
+     - ``make scan-sim``, listed in the release notes
+   * - M7
+     - The first patch took three enable nets with 7 loads and gave each two more, so they broke the fanout limit.
+     - medium
+     - The load-enabled registers take the enables one buffer earlier, where the nets have 2 to 5 loads.
+     - sign-off ``electrical``
+   * - M8
+     - The first patch put the class gates of bits 1, 3 and 5 ahead of buffers that also feed the next scan flop, so ``fixed_e5`` at 1 stopped three scan chains in shift. The sign-off command does not trace chains, and ``make scan-sim`` on the patched netlist found the breaks after those three registers.
+     - high
+     - Each gate takes only functional loads. Bit 1 leaves its scan load on the register, and the gates of bits 3 and 5 sit after the shared buffers. All 16 chains then trace and shift.
+     - ``make scan-sim`` on the 1.3 netlist
+   * - M9
+     - Five spare pins had no access for the router, because the held wiring of their neighbours covers them.
+     - low
+     - Other spares of the same group took those functions. A route kept to Metal2 to Metal4 did not close (57 violations after many iterations), so the patch changes Metal5 and Via4 too.
+     - ``make metal-eco-1.3``
+
 Surviving mutants
 -----------------
 

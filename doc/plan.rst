@@ -558,16 +558,21 @@ The patch taps these nets of the 1.2 netlist. Slack is the worst through the net
      - 6.743 / 7.367
      - 0.541 / 0.176
      - r6_c5, 92 um
-   * - class gate, address bits 0 to 3
-     - ``u_classifier.coef_addr_e5[0]`` to ``[3]``
-     - 4.185, 2.771, 2.448, 3.121 at slow
-     - 0.347, 0.301, 0.233, 0.604 at fast
+   * - class gate, address bits 0 to 2
+     - ``u_classifier.coef_addr_e5[0]`` to ``[2]``
+     - 4.185, 2.771, 2.448 at slow
+     - 0.347, 0.301, 0.233 at fast
      - r1_c1, 28 to 33 um
-   * - class gate, address bits 4 to 7
-     - ``u_classifier.coef_addr_e5[4]`` to ``[7]``
-     - 3.183, 2.709, 3.914, 3.823 at slow
-     - 0.271, 0.424, 0.232, 0.196 at fast
-     - r1_c2, 174 to 235 um
+   * - class gate, address bits 3 and 5, after the buffers that also feed their scan loads
+     - ``net22740``, ``net21675``
+     - 3.121, 2.709 at slow
+     - 0.604, 0.424 at fast
+     - r4_c4, 108 um
+   * - class gate, address bits 4, 6 and 7
+     - ``u_classifier.coef_addr_e5[4]``, ``[6]``, ``[7]``
+     - 3.183, 3.914, 3.823 at slow
+     - 0.271, 0.232, 0.196 at fast
+     - r1_c2, 174 to 216 um
 
 Each spare flop joins a clock-tree leaf with room under the fanout limit of 8 and the reset net of the register whose enable it copies:
 
@@ -607,7 +612,7 @@ Each spare flop joins a clock-tree leaf with room under the fanout limit of 8 an
      - ``clknet_leaf_6__000891_``, middle gate (5)
      - the group's tie high
 
-A load-enabled register takes a ``mux2``, or a ``nand2`` and an ``o21ai`` on its own ``Q_N``, or a ``nor2``, an ``a21oi`` and two inverters where a group has neither left or a pin of them has no access for the router. The class gate of each address bit is a ``mux2`` with its other input tied low, or an inverter ahead of a ``nor2``, an ``a21oi`` or an ``o21ai``, and the gate takes the bit's functional loads while its scan load stays on the register. Bit 2 runs 650 um to its next buffer and gets the group's ``buf_8``, and ``fixed_e5`` reaches the eight gates through the ``buf_8`` of r6_c5 over 1.7 mm. The read-back adds ``reg_fixed & pick[0]`` and ``pick[7]`` (the ID word) to bit 1 and ``pick[7]`` to bit 0 ahead of the output buffers. The new paths and their budgets:
+A load-enabled register takes a ``mux2``, or a ``nand2`` and an ``o21ai`` on its own ``Q_N``, or a ``nor2``, an ``a21oi`` and two inverters where a group has neither left or a pin of them has no access for the router. The class gate of each address bit is a ``mux2`` with its other input tied low, or an inverter ahead of a ``nor2``, an ``a21oi`` or an ``o21ai``. The gate takes the bit's functional loads, and its scan load stays ahead of it, because ``fixed_e5`` is no scan flop and would stop the chain in shift. Bits 3 and 5 reach their scan loads through the buffers that also carry their functional loads, so their gates sit after those buffers. Bits 2 and 3 drive long wires and get a group's ``buf_8``, and ``fixed_e5`` reaches the eight gates through the ``buf_8`` of r6_c5. The read-back adds ``reg_fixed & pick[0]`` and ``pick[7]`` (the ID word) to bit 1 and ``pick[7]`` to bit 0 ahead of the output buffers. The new paths and their budgets:
 
 .. list-table::
    :header-rows: 1
