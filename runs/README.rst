@@ -246,3 +246,13 @@ Each run that decided something has a record beside this file. ``signoff.csv`` h
      - 0
      - 86,000
      - 1,198,248
+   * - `r21 <r21_fixed_class.rst>`_ FIXED_CLASS in metal, release 1.3
+     - ``67b6ae5`` to ``ffe2e61``
+     - metal patch, partial sign-off
+     - +0.173
+     - 0
+     - +0.121
+     - 1.2's layout kept
+     - 0
+     - 86,000
+     - 1,198,248
