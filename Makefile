@@ -306,6 +306,11 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(ECO_DIR)/final.lyt
 	  -rd in_def=$(ECO_DIR)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= \
 	  -rd tech_file=$(ECO_DIR)/final.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/gds.log 2>&1
 
+# picture of a patch's new wires and the spare groups it uses
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/final.def
+	klayout -zz -r flow/eco_picture.py -rd def=$(ECO_DIR)/final.def -rd patch=$(ECO_PATCH) -rd out=$(ECO_DIR)/reports/eco.png
+
 # GDS layers that the ECO changed, against the GDS of its start
 metal-eco-masks: $(ECO_DIR)/final.gds
 	$(PYTHON_EXE) flow/mask_diff.py $(ECO_START)/final.gds $< --layer-names $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp > $(ECO_DIR)/mask_diff.txt; \
