@@ -312,7 +312,7 @@ eco-picture: $(ECO_DIR)/final.def
 	klayout -zz -r flow/eco_picture.py -rd def=$(ECO_DIR)/final.def -rd patch=$(ECO_PATCH) -rd out=$(ECO_DIR)/reports/eco.png
 
 # GDS layers that the ECO changed, against the GDS of its start
-metal-eco-masks: $(ECO_DIR)/final.gds
+metal-eco-masks: $(ECO_DIR)/final.gds $(ECO_START)/final.gds
 	$(PYTHON_EXE) flow/mask_diff.py $(ECO_START)/final.gds $< --layer-names $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp > $(ECO_DIR)/mask_diff.txt; \
 	status=$$?; cat $(ECO_DIR)/mask_diff.txt; exit $$status
 
