@@ -256,3 +256,13 @@ Each run that decided something has a record beside this file. ``signoff.csv`` h
      - 0
      - 86,000
      - 1,198,248
+   * - `r22 <r22_record.rst>`_ record run of 1.3 and 1.2
+     - ``0ab6e7c``
+     - whole sign-off of both, record
+     - +0.173
+     - 0
+     - +0.121 (1.2: +0.124)
+     - 1.2's layout kept
+     - 0
+     - 86,000
+     - 1,198,248

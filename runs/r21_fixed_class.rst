@@ -84,7 +84,7 @@ Activ, GatPoly, Cont, the implants, NWell, Metal1, TopVia1 and TopMetal1 are unc
 Timing
 ------
 
-On the sign-off parasitics of the patched layout, the worst path through the patch's nets has 1.072 ns of setup at the slow corner (``ahb_hrdata[1]``) and 0.132 ns of hold at the fast corner (``queued_fixed`` to ``active_fixed``). The block's figures before and after:
+On the sign-off parasitics of the final patch (the record run r22's extraction, ``make eco-slack``), the worst path through the patch's nets has 1.076 ns of setup at the slow corner (``ahb_hrdata[1]``) and 0.133 ns of hold at the fast corner (``queued_fixed`` to ``active_fixed``). The block's figures before and after, from the partial sign-off run on the final patch and from ``make checks-1.3``:
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +100,7 @@ On the sign-off parasitics of the patched layout, the worst path through the pat
      - +0.121 ns
    * - ``pix_clk`` latest register / skew (``make check_clock``)
      - 2.139 / 0.512 ns
-     - 2.140 / 0.513 ns
+     - 2.140 / 0.508 ns
    * - hand-off arcs against flat timing, slow / fast
      - 9.0 / 6.9 ps
      - 9.6 / 7.2 ps
