@@ -242,7 +242,7 @@ FIXED_CLASS was read for the faults that a change on spare cells brings before t
    * - M1
      - A spare flop joins a clock leaf that is full or far from it, so the leaf breaks the fanout limit of 8 or the new flop lands late and skews the tree or fails hold.
      - high
-     - Each flop joins a leaf that had 7 sinks or fewer and runs within 75 um of the group. ``pix_clk`` keeps 2.140 ns insertion and 0.513 ns skew over 5,932 sinks (2.139 and 0.512 ns in 1.2), and ``[frozen]`` lets only the seven flops change the tree.
+     - Each flop joins a leaf that had 7 sinks or fewer and runs within 75 um of the group. ``pix_clk`` keeps 2.140 ns insertion and 0.508 ns skew over 5,932 sinks (2.139 and 0.512 ns in 1.2), and ``[frozen]`` lets only the seven flops change the tree.
      - ``make check_clock``, sign-off ``clocks``, ``electrical``, ``frozen``
    * - M2
      - The new bit crosses apart from its configuration word, through its own path or at another edge, so a frame takes FIXED_CLASS from one set and its size from another.
@@ -252,7 +252,7 @@ FIXED_CLASS was read for the faults that a change on spare cells brings before t
    * - M3
      - The class gate goes on a path without slack, at the classifier's compare, and takes setup from the worst path.
      - high
-     - The gate sits after the address register, whose paths to the coefficient macros had 2.4 to 4.2 ns at the slow corner. Bit 2, whose next buffer is 650 um away, gets a ``buf_8``. The worst gated path keeps 1.116 ns, and the block's worst setup stays at +0.173 ns on a line-store read path.
+     - The gate sits after the address register, whose paths to the coefficient macros had 2.4 to 4.2 ns at the slow corner. Bit 2, whose next buffer is 650 um away, gets a ``buf_8``. The worst gated path keeps 1.086 ns, and the block's worst setup stays at +0.173 ns on a line-store read path.
      - sign-off ``slack``, ``make eco-slack``
    * - M4
      - ``ID`` or the CTRL read-back decodes wrongly, so software can't tell 1.3 from 1.2 or reads FIXED_CLASS back as 0.
@@ -262,7 +262,7 @@ FIXED_CLASS was read for the faults that a change on spare cells brings before t
    * - M5
      - A short new wire between spare cells of one group fails hold, most of all where two flops hang on leaves of different gates.
      - medium
-     - Three hold loops read 0.105 to 0.117 ns at the fast corner on the first patch and got delay from spares (inverter pairs and an ``xor2`` with one input tied low). The new paths keep 0.132 ns, and the block's hold 0.120 ns (0.124 ns in 1.2).
+     - Three hold loops read 0.105 to 0.117 ns at the fast corner on the first patch and got delay from spares (inverter pairs and an ``xor2`` with one input tied low). The new paths keep 0.133 ns, and the block's hold 0.121 ns (0.124 ns in 1.2).
      - sign-off ``slack``
    * - M6
      - The seven spare flops are plain ``sg13g2_dfrbp_1`` cells outside the scan chains, so production test can't control or observe FIXED_CLASS and its copies, and the scan flops around them see them as logic.

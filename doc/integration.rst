@@ -3,6 +3,25 @@ Jimenor-RCE integration notes
 
 ``jimenor_rce`` is handed to chip integration as one hardened block with its own power grid up to TopMetal1. This page says what the chip team receives and what the block expects from its surroundings. The ports, registers and their behaviour are in the Jimenor-RCE interface document.
 
+Release 1.3
+-----------
+
+Release 1.3 (commit ``ee51356``) is the layout of release 1.2 with FIXED_CLASS wired in metal on its spare cells. The base layers, outline, pins, pin order, LEF abstract and supplies are those of 1.2. The masks that change are Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4 and Metal5. Activ, poly, contacts, Metal1, TopVia1 and TopMetal1 are unchanged, so a chip built with 1.2 moves to 1.3 with a new set of these eight masks.
+
+What software must know:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Change in 1.3
+   * - ``CTRL`` (0x000)
+     - bit 1 FIXED_CLASS, read-write, reset 0. With it at 1, every pixel of a frame uses the coefficient word {v, 0} (class 0, the class of a flat patch) of its vertical phase v. The bit belongs to the configuration set of ENABLE, WIDTH and HEIGHT: a write takes effect from the first frame whose ``in_sof`` is taken 200 ns or more after the write's data phase, and a frame keeps its mode to its last output beat. ``hresetn`` clears it through the transfer that follows, as it clears ENABLE.
+   * - ``ID`` (0x01C)
+     - 0x52430103: [31:16] block code 0x5243, [15:8] major release 1, [7:0] minor release 3. Releases 1.0 to 1.2 read 0x52430100 and ignore a write of ``CTRL[1]``, which reads 0 there. FIXED_CLASS exists when ``ID[7:0]`` is 3 or more.
+
+The coefficient words themselves, and the commands that load them, are unchanged, so the table of class 0 (words 0x000 and 0x100) is the filter of the fixed mode. A write command to one of those words during a fixed-class frame switches the output from the old to the new word exactly once, as for any word. The views of 1.3 have the same arcs as those of 1.2, and ``make signoff`` writes them from the 1.3 layout into ``build/handoff_1_3``. The clock-to-output of ``ahb_hrdata[1:0]`` grows by about 0.19 ns at the slow corner (``ahb_hrdata[0]`` from 2.32 to 2.51 ns at the smallest load, run r22), because the new read-back terms stand ahead of their output buffers. The other arcs were not compared one by one with 1.2. ``make check-handoff`` holds the 1.3 views to flat timing of the 1.3 layout, as for 1.2. The seven flops that carry the bit are spare flops outside the scan chains, so the scan chains, their lengths and the test protocol are those of 1.2.
+
 Views
 -----
 

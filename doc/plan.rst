@@ -628,15 +628,15 @@ A load-enabled register takes a ``mux2``, or a ``nand2`` and an ``o21ai`` on its
      - 6.925
    * - ``cfg_fixed`` through ``fixed_e5``
      - ``pix_clk`` period
-     - 3.412
+     - 3.415
    * - ``fixed_e5`` to the coefficient macros' ``A_ADDR``
      - ``pix_clk`` period
-     - 1.116
+     - 1.086
    * - read picks and ``reg_fixed`` to ``ahb_hrdata[1:0]``
      - ``hclk`` period, output budget
-     - 1.072
+     - 1.076
 
-The slack column is the worst path through the patch's nets on the sign-off parasitics of the 1.3 layout (run r21, ``make eco-slack``). The new paths' worst hold slack is 0.132 ns at the fast corner, on the promote into ``active_fixed``. Three hold loops got a delay from spares, because without it they read 0.105 to 0.117 ns, below the 0.124 ns of release 1.2: an inverter pair between ``active_fixed`` and ``fixed_e5``, whose leaves hang on different gates, an inverter pair in the loop of ``queued_fixed``, and an ``xor2`` with one input tied low in the loops of ``held_fixed`` and ``fixed_e5``.
+The slack column is the worst path through the patch's nets on the sign-off parasitics of the 1.3 layout (record run r22, ``make eco-slack``). The new paths' worst hold slack is 0.133 ns at the fast corner, on the promote into ``active_fixed``. Three hold loops got a delay from spares, because without it they read 0.105 to 0.117 ns, below the 0.124 ns of release 1.2: an inverter pair between ``active_fixed`` and ``fixed_e5``, whose leaves hang on different gates, an inverter pair in the loop of ``queued_fixed``, and an ``xor2`` with one input tied low in the loops of ``held_fixed`` and ``fixed_e5``.
 
 Clock tree and scan
 -------------------

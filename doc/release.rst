@@ -1,12 +1,114 @@
 Jimenor-RCE releases
 ====================
 
-Each release is one commit of this repository, from which ``make signoff`` rebuilds the layout and every view. Release 1.2 is current.
+Each release is one commit of this repository, from which ``make signoff`` rebuilds the layout and every view. Release 1.3 is current.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``ee51356``. It is release 1.2 with one register bit more, ``CTRL[1]`` FIXED_CLASS, made in metal and vias alone on the spare cells of the 1.2 layout. With the bit at 1 every pixel of a frame uses the coefficients of class 0, the class of a flat patch, for both vertical phases, so software can fall back to one fixed filter on content that the trained classes handle badly without reloading 512 words. The base layers, outline, pins and every target of 1.2 are kept, and with the bit at 0 the block behaves as 1.2 at every port.
+
+What changed
+~~~~~~~~~~~~
+
+* ``CTRL[1]`` FIXED_CLASS is part of the configuration set that travels with ENABLE, WIDTH and HEIGHT. A frame takes it at its ``in_sof``, exactly as it takes its size, and keeps it until its last output beat, so no output frame mixes the modes (the interface's section on configuration writes during frames). ``ID`` reads 0x52430103: block code 0x5243, major release 1, minor release 3. Releases 1.0 to 1.2 read 0x52430100.
+* rtl/ stays the RTL of the 1.2 masks. The change is ``eco/fixed_class_rtl.patch``, which ``make rtl-1.3`` applies to a copy under build/. Seven registers carry the bit from the register block to E5, and the pipeline's coefficient address holds bits 7:0 at 0 while it is 1 (the plan's section on changes in metal).
+* ``eco/fixed_class.eco`` wires the change on the 1.2 final database with 49 spare cells in 8 groups: the seven flops, their enable logic, the class gates of the eight address bits, the read-back and ID terms and three hold delays. No cell is added, moved or resized, and no wire of another net changes. The changed masks are Metal2 to Metal5 and Via1 to Via4. Activ, poly, contacts, Metal1, TopVia1 and TopMetal1 are unchanged. Metal5 and Via4 change because the two long nets (1.7 mm and 0.9 mm) did not route below Metal5 beside the held wiring (run r21).
+* ``make equiv-1.3`` proves the patched layout equal to the patched RTL, with every compare point decided. The patch's first lines map each RTL register to its spare flop.
+* The testbench takes ``+release=13`` and has a new run, ``fixed``, and the 1.3 workload runs its frame in both modes. ``make test`` runs the function checks of 1.2 on rtl/ and of 1.3 on the patched copy.
+* ``make check-spares`` lists the spares in use, ``doc/spare_map.csv`` marks them, the scan trace lists the used spare flops apart, and ``make eco-slack`` reports the slack at every net a patch taps.
+
+Used spares
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Use
+   * - r5_c9
+     - ``reg_fixed`` (``dfrbp_0``, ``mux2_0``), the drive of the crossing (``buf8_0``), the read-back terms (``a21oi_0``, ``inv_0``, ``inv_2``)
+   * - r0_c9
+     - ``ahb_hrdata[1:0]`` ahead of their output buffers (``mux2_0``, ``inv_0``, ``nand2_0``)
+   * - r5_c5
+     - ``cfg_fixed`` (``dfrbp_1``, ``mux2_0``), ``queued_fixed`` (``dfrbp_0``, ``nand2_0``, ``o21ai_0``, ``inv_0``, ``inv_1``)
+   * - r4_c5
+     - ``held_fixed`` (``dfrbp_1``, ``nand2_0``, ``o21ai_0``, ``xor2_0``), ``frame_fixed`` (``dfrbp_0``, ``nor2_0``, ``a21oi_0``, ``inv_1``, ``inv_2``)
+   * - r6_c5
+     - ``active_fixed`` (``dfrbp_0``, ``mux2_0``), ``fixed_e5`` (``dfrbp_1``, ``nand2_0``, ``o21ai_0``, ``inv_0``, ``inv_1``, ``xor2_0``) and its drive to the gates (``buf8_0``)
+   * - r1_c1
+     - class gates of address bits 0 to 2 (``mux2_0``, ``inv_0``, ``nor2_0``, ``inv_1``, ``a21oi_0``, ``buf8_0``)
+   * - r4_c4
+     - class gates of bits 3 and 5 (``mux2_0``, ``buf8_0``, ``inv_1``, ``nor2_0``)
+   * - r1_c2
+     - class gates of bits 4, 6 and 7 (``mux2_0``, ``inv_1``, ``a21oi_0``, ``inv_2``, ``o21ai_0``)
+
+Sign-off
+~~~~~~~~
+
+The release is signed off by the sign-off command: the release run r23, ``make signoff SIGNOFF_ARGS=--release`` at ``ee51356`` in a fresh clone with an empty HOME, ended in SIGNOFF PASS for 1.3 and for the 1.2 layout beside it, and every own script of ``make signoff`` passed on both layouts, ``make check-spares``, ``make check-synchronizers``, ``make check-handoff`` and the scan shift among them. The record run r22 at ``0ab6e7c`` ran the same with all 862 DRC rules. Figures of 1.3 (1.2 in brackets where they differ):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup, slow corner, func / shift
+     - +0.173 / +2.207 ns
+   * - hold, fast corner
+     - +0.121 ns (+0.124 ns)
+   * - worst new path, setup at slow / hold at fast (``make eco-slack``)
+     - +1.076 / +0.133 ns
+   * - ``pix_clk`` latest register, skew (``make check_clock``)
+     - 2.140 ns, 0.508 ns over 5,932 sinks (2.139, 0.512 ns over 5,926)
+   * - equivalence with the patched RTL (``make equiv-1.3``, sign-off ``equiv``)
+     - proved, every point decided
+   * - frozen against the 1.2 DEF
+     - base layers, ports, pins, pin order, outline; clock tree but the seven spare flops
+   * - masks changed
+     - Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4, Metal5
+   * - power on the workload, typical corner (estimate)
+     - 168.6 mW over both modes; 167.7 mW at FIXED_CLASS 0 and 152.6 mW at 1 (167.6 mW)
+   * - static IR drop, VDD / VSS
+     - 0.14% / 0.16% (0.13% / 0.16%)
+   * - DRC, LVS
+     - 0 over the main rules in r23 and over all 862 rules in r22, 0
+   * - gate simulations, faults
+     - 24 of 24 on the synthesized and the ECO netlist, 14 of 14 faults caught
+   * - sustained throughput
+     - ``sweep_cycles`` 960 with the bit at 0 and at 1
+
+What remains open
+~~~~~~~~~~~~~~~~~
+
+Everything that stays open for 1.2 below stays open for 1.3, with the same figures unless this table gives others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limitation
+     - Figure
+     - Run
+   * - The seven new flops are plain spare flops outside the scan chains, so production test can't shift FIXED_CLASS or its copies, and their logic is tested by function only.
+     - 7 flops, 16 chains unchanged
+     - r21
+   * - Metal5 and Via4 change, although the aim was to leave the grid's layers alone. TopVia1 and TopMetal1 are unchanged.
+     - 8 of 34 layers differ
+     - r21
+   * - ``fixed_e5`` and ``held_fixed`` have no reset, like the registers they follow, and ``fixed_e5`` is unknown after a pixel reset until the first frame's first feed passes E5. No output beat is formed before that.
+     - 
+     - r21
+   * - The testbench holds every configuration write 200 ns ahead of the next ``in_sof``, so the window in which a frame may take either set is not exercised for FIXED_CLASS, as for WIDTH and HEIGHT.
+     - 
+     - 
+   * - The sign-off command's mutant draw hit no changed line, so the changed lines are covered by ten planted faults (``tests/cases/faults_1_3``), each caught by the bench.
+     - 10 of 10 caught
+     - r22
 
 Release 1.2
 -----------
 
-Release 1.2 is commit ``4fd20cf``. It is release 1.1 with every synchronizer's stages placed together beside its receiving logic, which needed a new layout. The RTL, testbench, reference model, locked limits, outline, spare grid and the global router's capacity settings are those of 1.1, so the block's function, ports, pins and timing budgets are the same.
+Release 1.2 is commit ``4fd20cf``, replaced by 1.3. It is release 1.1 with every synchronizer's stages placed together beside its receiving logic, which needed a new layout. The RTL, testbench, reference model, locked limits, outline, spare grid and the global router's capacity settings are those of 1.1, so the block's function, ports, pins and timing budgets are the same.
 
 What changed
 ~~~~~~~~~~~~
@@ -34,8 +136,8 @@ The release is signed off by the sign-off command: the release run r20, ``make s
      - +0.124 ns
    * - synchronizer stages (``make check-synchronizers``)
      - 10 pairs 3.8 to 4.0 um apart, one row, no cell or other load between, stage-to-stage setup at least +7.043 ns
-   * - die area, cells placed
-     - 4,802,829 um2, 86,000
+   * - die area, standard cells without fill (``make cell-classes``)
+     - 4,802,829 um2, 86,000: 69,176 synthesized logic and registers, 972 reset ties of registers without reset, 1,804 clock tree buffers, 10,728 timing and electrical repair cells, 221 port buffers, 1,627 antenna diodes and 1,472 spares; the kit's rows need no tap cells, and 408,199 fill cells and the 12 SRAMs come on top
    * - power on the workload, typical corner (estimate)
      - 167.6 mW
    * - static IR drop, VDD / VSS
@@ -78,10 +180,10 @@ What remains open
      - 0 markers
      - r19
 
-Rebuilding releases 1.1 and 1.0
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Rebuilding releases 1.2, 1.1 and 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both stay buildable from their commits: ``git checkout f2278f5`` (1.1) or ``git checkout 3b2244d`` (1.0) in a fresh clone, then ``make signoff`` (or ``make finish handoff`` for the layout and views alone). At the layout tool's pinned thread count they rebuild the layouts of r13 and r09 byte for byte. Release 1.2 differs from 1.1 by the synchronizer placement and the layout, the hand-off SDC writer, and comments of the shift constraints.
+The 1.2 layout is the base of 1.3, so ``make finish handoff`` at the 1.3 commit rebuilds it, with its views, in ``build/flow`` and ``build/handoff``, byte for byte as in r20, and ``make signoff`` signs it off beside 1.3. ``git checkout 4fd20cf`` in a fresh clone gives release 1.2 as it was signed off. All three stay buildable from their commits: ``git checkout 4fd20cf`` (1.2), ``git checkout f2278f5`` (1.1) or ``git checkout 3b2244d`` (1.0) in a fresh clone, then ``make signoff`` (or ``make finish handoff`` for the layout and views alone). At the layout tool's pinned thread count they rebuild the layouts of r13 and r09 byte for byte. Release 1.2 differs from 1.1 by the synchronizer placement and the layout, the hand-off SDC writer, and comments of the shift constraints.
 
 Release 1.1
 -----------

@@ -266,3 +266,13 @@ Each run that decided something has a record beside this file. ``signoff.csv`` h
      - 0
      - 86,000
      - 1,198,248
+   * - `r23 <r23_release.rst>`_ release run of 1.3 and 1.2
+     - ``ee51356``
+     - whole sign-off of both, release
+     - +0.173
+     - 0
+     - +0.121 (1.2: +0.124)
+     - 1.2's layout kept
+     - 0
+     - 86,000
+     - 1,198,248
